@@ -34,7 +34,7 @@ groute-part: repair-part
 route-part: groute-part
 	@$(STAGE) $(PART_DIR)/5_2_route.odb $(PART_DIR)/logs/5_2_route.log \
 	    $(PART_DIR)/5_1_groute.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/droute_part.tcl -- \
-	    env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/droute_part.tcl
+	    env $(PART_ENV) $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/droute_part.tcl
 	@grep -E '^\[INFO DRT-0199\]|^\[INFO ANT-0002\]|^routing' $(PART_DIR)/logs/5_2_route.log || true
 
 # ================================================================== final

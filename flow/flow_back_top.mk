@@ -8,6 +8,7 @@
 # The top's trees allow for the clock latency inside the partition, so its
 # views come from the partition's latest database that holds a tree.
 PART_PLACED := $(firstword $(wildcard $(PART_DIR)/6_final.odb $(PART_DIR)/4_2_repair.odb) $(PART_DIR)/3_3_place.odb)
+PART_SPEF   := $(if $(filter %/6_final.odb,$(PART_PLACED)),$(PART_DIR)/6_final.spef)
 
 TOP_BACK_SETUP = $(TOP_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(TOP_SCRIPTS)/back_top.tcl
 TOP_BACK_ENV   = $(TOP_ENV) HPB_CLOCK_CELLS=$(CELLS_DIR)/clock_tree_cells.txt
@@ -39,7 +40,7 @@ groute-top: repair-top
 route-top: groute-top
 	@$(STAGE) $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/logs/5_2_route.log \
 	    $(TOP_DIR)/5_1_groute.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/droute_top.tcl -- \
-	    env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/droute_top.tcl
+	    env $(TOP_BACK_ENV) $(OPENROAD_ROUTE) $(TOP_SCRIPTS)/droute_top.tcl
 	@grep -E '^\[INFO DRT-0199\]|^\[INFO ANT-0002\]|^antenna' $(TOP_DIR)/logs/5_2_route.log || true
 
 # ================================================================== final

@@ -15,7 +15,8 @@ OPENROAD_TOP := openroad -no_init -threads 3 -exit
 # The partition enters the top by these views, from the views-part target.
 PART_VIEWS   ?= $(PART_DIR)/views
 PART_VIEW_FILES = $(PART_VIEWS)/hpb_part.lef $(PART_VIEWS)/hpb_part_slow.lib \
-                  $(PART_VIEWS)/hpb_part_typ.lib $(PART_VIEWS)/hpb_part_fast.lib
+                  $(PART_VIEWS)/hpb_part_typ.lib $(PART_VIEWS)/hpb_part_fast.lib \
+                  $(PART_VIEWS)/hpb_part_latency_slow.txt
 
 TOP_SETUP = $(FLOW_DIR)/common.mk $(TOP_CONFIG) $(TOP_SCRIPTS)/load_top.tcl \
             $(CELLS_DIR)/dont_use_cells.txt $(PART_VIEW_FILES)
@@ -29,8 +30,10 @@ TOP_ENV   = TOP_BUILD=$(TOP_DIR) TOP_SDC=$(TOP_SDC) HPB_PART_VIEWS=$(PART_VIEWS)
 
 # One corner a session: with several corners loaded, every view gets the
 # slow corner's clock-to-output.
+# The final database is read with its extracted parasitics (PART_SPEF).
 PART_PLACED ?= $(PART_DIR)/3_3_place.odb
-VIEW_INPUTS  = $(PART_PLACED) $(PART_SDC) $(TOP_SCRIPTS)/views_part.tcl
+PART_SPEF   ?=
+VIEW_INPUTS  = $(PART_PLACED) $(PART_SPEF) $(PART_SDC) $(TOP_SCRIPTS)/views_part.tcl
 
 views-part: place-part
 	@$(STAGE) $(PART_VIEWS)/hpb_part.lef $(PART_VIEWS)/logs/abstract.log $(VIEW_INPUTS) -- \
@@ -38,7 +41,7 @@ views-part: place-part
 	    $(OPENROAD_TOP) $(TOP_SCRIPTS)/views_part.tcl
 	@for corner in slow typ fast; do \
 	    $(STAGE) $(PART_VIEWS)/hpb_part_$$corner.lib $(PART_VIEWS)/logs/$$corner.log $(VIEW_INPUTS) -- \
-	        env PART_PLACED=$(PART_PLACED) PART_VIEWS=$(PART_VIEWS) PART_SDC=$(PART_SDC) VIEW_CORNER=$$corner \
+	        env PART_PLACED=$(PART_PLACED) PART_SPEF=$(PART_SPEF) PART_VIEWS=$(PART_VIEWS) PART_SDC=$(PART_SDC) VIEW_CORNER=$$corner \
 	        $(OPENROAD_TOP) $(TOP_SCRIPTS)/views_part.tcl || exit 1; \
 	done
 

@@ -25,6 +25,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # ================================================================== extracted timing
 
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build_dir/6_final.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HPB_SDC)

@@ -213,8 +213,11 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion
 
 # ================================================================== antennas
 
-# Diodes are inserted after detailed routing. Here they only rerouted the
-# congested column ends again and again.
+# The global router lifts most long nets to a higher layer (jumpers) and
+# puts a diode on the rest, with a 10% margin under the ratio, so that
+# detailed routing starts with the repairs in its guides.
+check_antennas -report_file $report_dir/5_1_antennas_before.rpt
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $report_dir/5_1_antennas.rpt
 global_connect

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # views_part.tcl
-# Abstract and timing views of the placed partition
+# Abstract and timing views of the partition
 # ------------------------------------------------------------------
 
 set_thread_count 3
@@ -10,18 +10,20 @@ set views    $::env(PART_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 
-read_db $::env(PART_PLACED)
 file mkdir $views
 
 # ================================================================== abstract
 
 if {$corner eq "abstract"} {
+    read_db $::env(PART_PLACED)
     write_abstract_lef -bloat_occupied_layers $views/hpb_part.lef
     exit
 }
 
 # ================================================================== timing model
 
+# The corner's Liberty comes before the database, so that every instance
+# links to its timing cell.
 set libraries {
     slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
     typ  {sg13g2_stdcell_typ_1p20V_25C   _typ_1p20V_25C}
@@ -30,6 +32,7 @@ set libraries {
 lassign [dict get $libraries $corner] stdcell macro
 read_liberty $platform/lib/$stdcell.lib
 read_liberty $sram$macro.lib
+read_db $::env(PART_PLACED)
 
 # write_timing_model counts the driving cell of the clock port into every
 # arc, so the views are written from a copy of the SDC without it.
@@ -45,7 +48,40 @@ foreach line [split $constraints \n] {
 close $copy
 read_sdc $views/hpb_part_views.sdc
 
+# A database with a clock tree gives views with the tree's latency; the
+# final one is read with its extracted parasitics. The clocks are
+# propagated before the wires are estimated, since the estimate leaves out
+# the nets of an ideal clock.
 source $platform/setRC.tcl
-estimate_parasitics -placement
+set has_tree 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} { set has_tree 1; break }
+}
+if {$has_tree} {
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_sdc $views/hpb_part_views.sdc
+    set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {
+    read_spef $::env(PART_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+# Clock arrival at the partition's registers and banks, for the top's tree
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+}
+set arrivals [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set latency [open $views/hpb_part_latency_$corner.txt w]
+puts $latency [format "corner %s tree %d sinks %d min %.3f mean %.3f max %.3f" $corner $has_tree \
+    [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end]]
+close $latency
+puts [format "clock latency %s: sinks %d min %.3f mean %.3f max %.3f ns" $corner \
+    [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end]]
 
 write_timing_model -library_name hpb_part_$corner -cell_name hpb_part $views/hpb_part_$corner.lib
