@@ -72,8 +72,8 @@ pictures:
 # even when an earlier one failed, and the target fails at the end if any
 # did. It takes hours and runs outside CI.
 SIGNOFF_STEPS = gds-part signoff-part views-final gds-top signoff-top \
-    flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top \
-    scan-shift-final xprop count-final
+    flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part \
+    ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final xprop count-final
 
 signoff:
 	@failed=""; \

@@ -354,7 +354,7 @@ the merger to the FIFO, pass through register slices in the spine.
 The top's outline is derived from the first synthesis at ``QUEUE_DEPTH`` 4
 (flow of commit 44701ea), and the partition's from its hierarchical
 synthesis with the placement unit split into its u and t paths. Both
-become fixed at RTL freeze.
+are fixed at RTL freeze (section 9.3).
 
 9.1 Partition
 -------------
@@ -458,6 +458,25 @@ the merger beside the partition pins, and to the north the readout FIFO,
 ``clk_rd`` and the ``ro_*`` pins.
 
 Signals route on Metal1 to Metal5 at both levels.
+
+9.3 Frozen outline
+------------------
+
+The outlines of both levels are fixed from RTL freeze on. They follow
+from the derivations above: the partition's from 52% utilization of the
+area left after the SRAMs and their halos, the top's from four partitions
+around the spine at about 1.5:1. Coordinates are in each level's own
+frame, in um; the core is the area of the standard-cell rows.
+
+==========  ============================  =====================================
+Level       Die                           Core
+==========  ============================  =====================================
+hpb_part    823.68 x 1,512.00             813.12 x 1,496.88, from (5.28, 7.56)
+hpb_top     2,097.36 x 3,073.50 (1.465)   2,097.12 x 3,073.14, from (0, 0)
+==========  ============================  =====================================
+
+A change of outline needs a reason from a report, a review or a failing
+test, as does a change of RTL after freeze.
 
 10. Power grid
 ==============

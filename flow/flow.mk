@@ -9,7 +9,8 @@ BUILD_DIR  := $(HPB_ROOT)/build
 CELLS_DIR  := $(BUILD_DIR)/cells
 STAGE      := $(FLOW_DIR)/stage.sh
 OPENROAD   := openroad -no_init -threads 4 -exit
-# Detailed routing runs alone at either level, on a pinned thread count
+# The partition's detailed route opens on 8 threads; setup.tcl, which every
+# stage script sources, then pins the session to 4, so the router runs on 4.
 OPENROAD_ROUTE := openroad -no_init -threads 8 -exit
 ORFS       := $(MAKE) --no-print-directory -C $(FLOW_HOME)
 export HPB_ROOT

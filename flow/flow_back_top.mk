@@ -13,7 +13,7 @@ PART_SPEF   := $(if $(filter %/6_final.odb,$(PART_PLACED)),$(PART_DIR)/6_final.s
 TOP_BACK_SETUP = $(TOP_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(TOP_SCRIPTS)/back_top.tcl
 TOP_BACK_ENV   = $(TOP_ENV) HPB_CLOCK_CELLS=$(CELLS_DIR)/clock_tree_cells.txt
 
-.PHONY: cts-top repair-top groute-top route-top final-top gds-top
+.PHONY: cts-top repair-top groute-top route-top eco-top final-top gds-top
 
 # ================================================================== clock trees
 
@@ -40,14 +40,23 @@ groute-top: repair-top
 route-top: groute-top
 	@$(STAGE) $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/logs/5_2_route.log \
 	    $(TOP_DIR)/5_1_groute.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/droute_top.tcl -- \
-	    env $(TOP_BACK_ENV) $(OPENROAD_ROUTE) $(TOP_SCRIPTS)/droute_top.tcl
+	    env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/droute_top.tcl
 	@grep -E '^\[INFO DRT-0199\]|^\[INFO ANT-0002\]|^antenna' $(TOP_DIR)/logs/5_2_route.log || true
+
+# ================================================================== repair on the routed top
+
+eco-top: route-top
+	@$(STAGE) $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/logs/5_3_eco.log \
+	    $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_top.tcl -- \
+	    sh -c 'env $(TOP_BACK_ENV) ECO_STEP=extract $(OPENROAD_TOP) $(TOP_SCRIPTS)/eco_top.tcl && \
+	        env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/eco_top.tcl'
+	@grep -E '^eco |^\[INFO DRT-0199\]|^timing summary|^worst|^tns|^  cells' $(TOP_DIR)/logs/5_3_eco.log || true
 
 # ================================================================== final
 
-final-top: route-top
+final-top: eco-top
 	@$(STAGE) $(TOP_DIR)/6_final.odb $(TOP_DIR)/logs/6_final.log \
-	    $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/final_top.tcl -- \
+	    $(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/final_top.tcl -- \
 	    env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/final_top.tcl
 	@$(COUNT_UNAPPROVED) --top hpb_top --macro 'RM_IHPSG13_*' --macro hpb_part $(TOP_DIR)/6_final.v
 	@sed -n '/^timing summary/,/^end of summary/p' $(TOP_DIR)/logs/6_final.log | grep -E '^(timing|worst|tns|  cells)'

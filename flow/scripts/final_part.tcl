@@ -5,7 +5,7 @@
 
 source $::env(HPB_ROOT)/flow/scripts/setup.tcl
 source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # ================================================================== fill
 

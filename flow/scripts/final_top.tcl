@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] load_top.tcl]
 source [file join [file dirname [info script]] back_top.tcl]
-load_top_stage 5_2_route
+load_top_stage 5_3_eco
 
 # ================================================================== fill
 

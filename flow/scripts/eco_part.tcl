@@ -1,0 +1,48 @@
+# ------------------------------------------------------------------
+# eco_part.tcl
+# Timing repair on the routed partition, from its extracted parasitics
+# ------------------------------------------------------------------
+
+# Detailed routing loads the clock tree and short hops differently from
+# the global-route estimate, so a few paths fail only once the layout is
+# extracted. This stage extracts the routed database, repairs on those
+# figures, and routes again only the nets whose pins were added, resized
+# or moved.
+
+source $::env(HPB_ROOT)/flow/scripts/setup.tcl
+source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
+source $::env(HPB_ROOT)/flow/scripts/eco.tcl
+
+proc extracted_timing {} {
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_sdc $::env(HPB_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# Extraction alters the routed wires, which the router then refuses
+# (DRT-1010), so the parasitics come from a session of their own.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+    load_stage 5_2_route
+    extracted_timing
+    report_timing_summary "routed, extracted, before repair"
+    write_spef $build_dir/5_2_route.spef
+    exit
+}
+
+load_stage 5_2_route
+read_spef $build_dir/5_2_route.spef
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(HPB_SDC)
+set_propagated_clock [all_clocks]
+
+eco_repair $report_dir/5_3_eco_drc.rpt $build_dir/logs/5_3_maze.log
+check_antennas -report_file $report_dir/5_3_antennas.rpt
+global_connect
+save_stage 5_3_eco
+
+extracted_timing
+report_timing_summary "routed, extracted, after repair"
+report_clock_summary "routed, extracted"
