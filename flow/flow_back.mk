@@ -41,7 +41,7 @@ route-part: groute-part
 
 eco-part: route-part
 	@$(STAGE) $(PART_DIR)/5_3_eco.odb $(PART_DIR)/logs/5_3_eco.log \
-	    $(PART_DIR)/5_2_route.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_part.tcl -- \
+	    $(PART_DIR)/5_2_route.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/eco_part.tcl -- \
 	    sh -c 'env $(PART_ENV) ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/scripts/eco_part.tcl && \
 	        env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/eco_part.tcl'
 	@grep -E '^eco |^\[INFO DRT-0199\]|^timing summary|^worst|^tns' $(PART_DIR)/logs/5_3_eco.log || true
@@ -50,7 +50,7 @@ eco-part: route-part
 
 final-part: eco-part
 	@$(STAGE) $(PART_DIR)/6_final.odb $(PART_DIR)/logs/6_final.log \
-	    $(PART_DIR)/5_3_eco.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/final_part.tcl -- \
+	    $(PART_DIR)/5_3_eco.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/final_part.tcl -- \
 	    env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/final_part.tcl
 	@$(COUNT_UNAPPROVED) --top hpb_part --macro 'RM_IHPSG13_*' $(PART_DIR)/6_final.v
 	@sed -n '/^timing summary/,/^end of summary/p' $(PART_DIR)/logs/6_final.log | grep -E '^(timing|worst|tns|  cells)'

@@ -8,7 +8,7 @@
 # The top's trees allow for the clock latency inside the partition, so its
 # views come from the partition's latest database that holds a tree.
 PART_PLACED := $(firstword $(wildcard $(PART_DIR)/6_final.odb $(PART_DIR)/4_2_repair.odb) $(PART_DIR)/3_3_place.odb)
-PART_SPEF   := $(if $(filter %/6_final.odb,$(PART_PLACED)),$(PART_DIR)/6_final.spef)
+PART_SPEF   := $(if $(filter %/6_final.odb,$(PART_PLACED)),$(PART_DIR)/6_final)
 
 TOP_BACK_SETUP = $(TOP_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(TOP_SCRIPTS)/back_top.tcl
 TOP_BACK_ENV   = $(TOP_ENV) HPB_CLOCK_CELLS=$(CELLS_DIR)/clock_tree_cells.txt
@@ -47,7 +47,7 @@ route-top: groute-top
 
 eco-top: route-top
 	@$(STAGE) $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/logs/5_3_eco.log \
-	    $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_top.tcl -- \
+	    $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/extracted.tcl $(TOP_SCRIPTS)/eco_top.tcl -- \
 	    sh -c 'env $(TOP_BACK_ENV) ECO_STEP=extract $(OPENROAD_TOP) $(TOP_SCRIPTS)/eco_top.tcl && \
 	        env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/eco_top.tcl'
 	@grep -E '^eco |^\[INFO DRT-0199\]|^timing summary|^worst|^tns|^  cells' $(TOP_DIR)/logs/5_3_eco.log || true
@@ -56,7 +56,7 @@ eco-top: route-top
 
 final-top: eco-top
 	@$(STAGE) $(TOP_DIR)/6_final.odb $(TOP_DIR)/logs/6_final.log \
-	    $(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/final_top.tcl -- \
+	    $(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/extracted.tcl $(TOP_SCRIPTS)/final_top.tcl -- \
 	    env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/final_top.tcl
 	@$(COUNT_UNAPPROVED) --top hpb_top --macro 'RM_IHPSG13_*' --macro hpb_part $(TOP_DIR)/6_final.v
 	@sed -n '/^timing summary/,/^end of summary/p' $(TOP_DIR)/logs/6_final.log | grep -E '^(timing|worst|tns|  cells)'

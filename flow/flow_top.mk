@@ -30,10 +30,12 @@ TOP_ENV   = TOP_BUILD=$(TOP_DIR) TOP_SDC=$(TOP_SDC) HPB_PART_VIEWS=$(PART_VIEWS)
 
 # One corner a session: with several corners loaded, every view gets the
 # slow corner's clock-to-output.
-# The final database is read with its extracted parasitics (PART_SPEF).
+# The final database is read with its extracted parasitics, one SPEF a
+# corner, PART_SPEF being their common prefix.
 PART_PLACED ?= $(PART_DIR)/3_3_place.odb
 PART_SPEF   ?=
-VIEW_INPUTS  = $(PART_PLACED) $(PART_SPEF) $(PART_SDC) $(TOP_SCRIPTS)/views_part.tcl
+VIEW_INPUTS  = $(PART_PLACED) $(if $(PART_SPEF),$(foreach c,slow typ fast,$(PART_SPEF)_$(c).spef)) \
+               $(PART_SDC) $(TOP_SCRIPTS)/views_part.tcl
 
 views-part: place-part
 	@$(STAGE) $(PART_VIEWS)/hpb_part.lef $(PART_VIEWS)/logs/abstract.log $(VIEW_INPUTS) -- \

@@ -33,3 +33,9 @@ R10,hpb_part,global route,6baed0e,-0.300,-4.906,-0.173,958,,,"Metal2 adjustment 
 R11,hpb_part,global route,6baed0e,-0.010,-0.060,0.068,0,,282573,"0.5 on Metal2 and 0.35 on Metal3 over the bands only; latest clock sink 2.188 ns"
 R12,hpb_part,detailed route,6baed0e,,,,0,0,,"route of R11: 7,009 violations after the first pass, 66 after the sixth, 0 after the tenth (59 min); 58 antenna nets, 128 diodes, reroute 1,809 after its first pass and 66 after its fourth when stopped; no routed database saved"
 C1,both,placement (CI),5c5a63f,0.028 / 0.075,0.000,,,,,"clean-checkout CI run, 10 min 20 s: partition and top placed on the unit-region partition; top 26,340 own cells, 2,097.4 x 3,073.5 um, aspect 1.465; every CI step passed"
+V1,hpb_part,views,c1e27b3,,,,,,,"views written with the clocks propagated before the wire estimate: slow view clock-tree path 1.991 ns (max) against 0.819 ns from the earlier script, whose estimate left the ideal clock nets without wires; registers' arrival 1.068 to 2.090 ns at slow, 0.557 to 1.383 ns at fast"
+R13,hpb_part,detailed route,c1e27b3,,,,0,0,,"antennas repaired at global route (71 nets: 54 jumpers, diodes on the rest, 0 left); detailed route 0 violations in 23 min, then 3 antenna rounds on 30, 3 and 1 nets, 0 left; 46 min on 4 threads"
+T8,hpb_top,final (trial),c1e27b3,1.414,0.000,-0.173,0,0,498104,"trial on partition views from its global route (view latency 1.992 ns): the tree put the top's sinks at 2.955 to 3.337 ns and the partition pins at 1.228 to 1.310 ns; 277 hold buffers; routed clean; extracted hold misses on short scan hops into u_geometry (TNS -2.720 ns)"
+T9,hpb_top,routed repair (trial),603f2b8,0.299,0.000,0.051,0,0,,"first 5_3_eco on T8: 26 hold buffers, 290 nets rerouted, 0 violations and 0 antennas; nominal extraction read into both corners"
+S1,hpb_part,sign-off timing,603f2b8,-0.326,,,,,,"signoff --only timing on the first routed partition (R13 and a repair stage with nominal parasitics): setup -0.326 ns at slow on 4 endpoints (drain_pair to the pair-0 clock gate enable, weak gates at 1.12 times the extracted capacitance); hold passes; 49 slew and 23 capacitance pins over at slow; 82 ports without a buffer"
+R14,hpb_part,routed repair,603f2b8 (uncommitted eco),-0.148,,0.063,,13,,"repair stage with 1.12 and 0.88 times the extracted capacitance per corner and the port buffers added there: 526 cells changed, 756 nets rerouted; the incremental global route overflowed the column and led three output-buffer nets over bank 1, where 13 shorts with the supply straps stayed for 64 passes; stopped"

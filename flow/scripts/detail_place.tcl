@@ -8,7 +8,11 @@ load_stage 3_2_scan
 
 # ================================================================== repair
 
+# Every port that switches gets a buffer of its own beside its pin, so the
+# partition's pins see one known load and drive; the clock port is left to
+# the tree.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design -match_cell_footprint
 repair_tie_fanout -separation 5.0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5.0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI

@@ -3,13 +3,16 @@
 # Repair on a routed database, shared by both levels
 # ------------------------------------------------------------------
 
-# eco_repair DRC_REPORT MAZE_LOG
+# eco_repair DRC_REPORT MAZE_LOG PORT_BUFFERS
 #
 # Expects a routed database with extracted parasitics and propagated
-# clocks. Repairs setup and hold, legalizes, strips the wires of every net
+# clocks. Buffers the ports where PORT_BUFFERS is 1, repairs slew,
+# capacitance, setup and hold, legalizes, strips the wires of every net
 # that touches a new, resized or moved instance, routes those nets globally
 # and then in detail, and repeats antenna repair as after the first route.
-proc eco_repair {drc_report maze_log} {
+# The margins cover what the flow's extraction leaves out against
+# sign-off's (its via resistances, and its own timer).
+proc eco_repair {drc_report maze_log port_buffers} {
     set block [ord::get_db_block]
 
     # Placement and master of every instance before the repair
@@ -19,9 +22,24 @@ proc eco_repair {drc_report maze_log} {
     }
 
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint -skip_buffer_removal
+    if {$port_buffers} {
+        buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+    }
+    repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -skip_buffer_removal
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -skip_buffer_removal
+    # Only new and resized cells move, so that few routed nets are touched
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
     detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
     # Nets whose pins were added, resized or moved lose their wires

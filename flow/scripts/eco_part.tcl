@@ -12,9 +12,11 @@
 source $::env(HPB_ROOT)/flow/scripts/setup.tcl
 source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
 source $::env(HPB_ROOT)/flow/scripts/eco.tcl
+source $::env(HPB_ROOT)/flow/scripts/extracted.tcl
 
-proc extracted_timing {} {
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+proc extracted_timing {prefix} {
+    extract_corners $::platform/IHP_rcx_patterns.rules $prefix
+    read_corners $prefix
     set_propagated_clock [all_clocks]
     set ::clock_tree_built 1
     read_sdc $::env(HPB_SDC)
@@ -25,24 +27,25 @@ proc extracted_timing {} {
 # (DRT-1010), so the parasitics come from a session of their own.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
     load_stage 5_2_route
-    extracted_timing
+    extracted_timing $build_dir/5_2_route
     report_timing_summary "routed, extracted, before repair"
-    write_spef $build_dir/5_2_route.spef
     exit
 }
 
 load_stage 5_2_route
-read_spef $build_dir/5_2_route.spef
+read_corners $build_dir/5_2_route
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HPB_SDC)
 set_propagated_clock [all_clocks]
 
-eco_repair $report_dir/5_3_eco_drc.rpt $build_dir/logs/5_3_maze.log
+# The partition's ports were buffered at placement.
+eco_repair $report_dir/5_3_eco_drc.rpt $build_dir/logs/5_3_maze.log 0
 check_antennas -report_file $report_dir/5_3_antennas.rpt
 global_connect
 save_stage 5_3_eco
 
-extracted_timing
+extracted_timing $build_dir/5_3_eco
 report_timing_summary "routed, extracted, after repair"
 report_clock_summary "routed, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_electrical.rpt

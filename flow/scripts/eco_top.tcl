@@ -13,9 +13,11 @@
 source [file join [file dirname [info script]] load_top.tcl]
 source [file join [file dirname [info script]] back_top.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+source [file join [file dirname [info script]] extracted.tcl]
 
-proc extracted_timing {} {
-    extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+proc extracted_timing {prefix} {
+    extract_corners $::platform_dir/IHP_rcx_patterns.rules $prefix
+    read_corners $prefix
     set_propagated_clock [all_clocks]
     set ::clock_tree_built 1
     read_sdc $::env(TOP_SDC)
@@ -26,25 +28,25 @@ proc extracted_timing {} {
 # (DRT-1010), so the parasitics come from a session of their own.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
     load_top_stage 5_2_route
-    extracted_timing
+    extracted_timing $build_dir/5_2_route
     report_timing_summary "routed, extracted, before repair"
-    write_spef $build_dir/5_2_route.spef
     exit
 }
 
 load_top_stage 5_2_route
 # The router takes the fourth thread that the top's runs may use.
 set_thread_count 4
-read_spef $build_dir/5_2_route.spef
+read_corners $build_dir/5_2_route
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-eco_repair $report_dir/5_3_eco_drc.rpt $build_dir/logs/5_3_maze.log
+# The top's ports were buffered at placement.
+eco_repair $report_dir/5_3_eco_drc.rpt $build_dir/logs/5_3_maze.log 0
 check_antennas -report_file $report_dir/5_3_antennas.rpt
 global_connect
 save_top_stage 5_3_eco
 
-extracted_timing
+extracted_timing $build_dir/5_3_eco
 report_stage "routed, extracted, after repair" 5_3_eco

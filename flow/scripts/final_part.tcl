@@ -5,6 +5,7 @@
 
 source $::env(HPB_ROOT)/flow/scripts/setup.tcl
 source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
+source $::env(HPB_ROOT)/flow/scripts/extracted.tcl
 load_stage 5_3_eco
 
 # ================================================================== fill
@@ -24,8 +25,9 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 
 # ================================================================== extracted timing
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+# One SPEF a corner, for the flow's report and the partition's views
+extract_corners $platform/IHP_rcx_patterns.rules $build_dir/6_final
+read_corners $build_dir/6_final
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HPB_SDC)

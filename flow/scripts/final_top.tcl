@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] load_top.tcl]
 source [file join [file dirname [info script]] back_top.tcl]
+source [file join [file dirname [info script]] extracted.tcl]
 load_top_stage 5_3_eco
 
 # ================================================================== fill
@@ -25,7 +26,8 @@ write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 
 # ================================================================== extracted timing
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_corners $platform_dir/IHP_rcx_patterns.rules $build_dir/6_final
+read_corners $build_dir/6_final
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -49,7 +49,8 @@ close $copy
 read_sdc $views/hpb_part_views.sdc
 
 # A database with a clock tree gives views with the tree's latency; the
-# final one is read with its extracted parasitics. The clocks are
+# final one is read with the extracted parasitics of the view's corner
+# (PART_SPEF is their common prefix). The clocks are
 # propagated before the wires are estimated, since the estimate leaves out
 # the nets of an ideal clock.
 source $platform/setRC.tcl
@@ -64,7 +65,7 @@ if {$has_tree} {
     set_propagated_clock [all_clocks]
 }
 if {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {
-    read_spef $::env(PART_SPEF)
+    read_spef $::env(PART_SPEF)_$corner.spef
 } else {
     estimate_parasitics -placement
 }
