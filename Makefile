@@ -92,7 +92,7 @@ signoff-top:
 	signoff run signoff/hpb_top.toml -j $(SIGNOFF_CORES) --out build/signoff/hpb_top.full
 
 views-final:
-	$(MAKE) --no-print-directory views-part PART_PLACED=$(PART_DIR)/6_final.odb PART_SPEF=$(PART_DIR)/6_final.spef
+	$(MAKE) --no-print-directory views-part PART_PLACED=$(PART_DIR)/6_final.odb PART_SPEF=$(PART_DIR)/6_final
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift-part scan-shift-top \

@@ -24,29 +24,34 @@ proc extracted_timing {prefix} {
     set_propagated_clock [all_clocks]
 }
 
+# The stage reads 5_2_route and writes 5_3_eco; ECO_FROM and ECO_TO name
+# other stages, so that a second round can follow the first.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
+set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+
 # Extraction alters the routed wires, which the router then refuses
 # (DRT-1010), so the parasitics come from a session of their own.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
-    load_top_stage 5_2_route
-    extracted_timing $build_dir/5_2_route
+    load_top_stage $eco_from
+    extracted_timing $build_dir/$eco_from
     report_timing_summary "routed, extracted, before repair"
     exit
 }
 
-load_top_stage 5_2_route
+load_top_stage $eco_from
 # The router takes the fourth thread that the top's runs may use.
 set_thread_count 4
-read_corners $build_dir/5_2_route
+read_corners $build_dir/$eco_from
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # The top's ports were buffered at placement.
-eco_repair $report_dir/5_3_eco_drc.rpt $build_dir/logs/5_3_maze.log 0
-check_antennas -report_file $report_dir/5_3_antennas.rpt
+eco_repair $report_dir/${eco_to}_drc.rpt $build_dir/logs/${eco_to}_maze.log 0
+check_antennas -report_file $report_dir/${eco_to}_antennas.rpt
 global_connect
-save_top_stage 5_3_eco
+save_top_stage $eco_to
 
-extracted_timing $build_dir/5_3_eco
-report_stage "routed, extracted, after repair" 5_3_eco
+extracted_timing $build_dir/$eco_to
+report_stage "routed, extracted, after repair" $eco_to
