@@ -40,3 +40,4 @@ T9,hpb_top,routed repair (trial),603f2b8,0.299,0.000,0.051,0,0,,"first 5_3_eco o
 S1,hpb_part,sign-off timing,603f2b8,-0.326,,,,,,"signoff --only timing on the first routed partition (R13 and a repair stage with nominal parasitics): setup -0.326 ns at slow on 4 endpoints (drain_pair to the pair-0 clock gate enable, weak gates at 1.12 times the extracted capacitance); hold passes; 49 slew and 23 capacitance pins over at slow; 82 ports without a buffer"
 R14,hpb_part,routed repair,603f2b8 (uncommitted eco),-0.148,,0.063,,13,,"repair stage with 1.12 and 0.88 times the extracted capacitance per corner and the port buffers added there: 526 cells changed, 756 nets rerouted; the incremental global route overflowed the column and led three output-buffer nets over bank 1, where 13 shorts with the supply straps stayed for 64 passes; stopped"
 T10,hpb_top,routed repair (trial),8681c64,-0.184,-0.184,0.054,0,0,,"5_3_eco on T8 with per-corner parasitics and locked placement: -0.093 ns setup and +0.026 ns hold before, 24 hold buffers and 8 repair buffers, 32 cells changed, 61 nets rerouted, 0 violations; signoff --only timing on its final database: setup -0.18374 ns (u_merger.part[1] to u_part2/dr_ready, the flow's own figure), 1 SRAM output at 64.74 fF against 64"
+C2,both,placement (CI),ef83bf7,-0.024 / 0.081,,,,,,"clean-checkout CI run, empty HOME, 8 min 56 s: every step passed; partition with port buffers 18,667 cells placed at 50.5% (floorplan check), placed WNS -0.024 ns on scan_en paths that only the flow's free test mode times; top placed WNS +0.081 ns; all 12 chains shift"
