@@ -7,7 +7,7 @@
 
 PART_BACK_SETUP = $(PART_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(FLOW_DIR)/scripts/back_part.tcl
 
-.PHONY: cts-part repair-part groute-part route-part eco-part eco2-part final-part gds-part
+.PHONY: cts-part repair-part groute-part route-part eco-part eco2-part sram-part final-part gds-part
 
 # ================================================================== clock tree
 
@@ -55,11 +55,18 @@ eco2-part: eco-part
 	        env $(PART_ENV) ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco_part.tcl'
 	@grep -E '^eco |^\[INFO DRT-0199\]|^timing summary|^worst|^tns' $(PART_DIR)/logs/5_4_eco.log || true
 
+# The banks' read-data buffers beside their pins
+sram-part: eco2-part
+	@$(STAGE) $(PART_DIR)/5_5_sram.odb $(PART_DIR)/logs/5_5_sram.log \
+	    $(PART_DIR)/5_4_eco.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/sram_outputs_part.tcl -- \
+	    env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/sram_outputs_part.tcl
+	@grep -E '^moved |^inserted |^bank output|^nets rerouted|^antenna rounds|^\[INFO DRT-0199\]' $(PART_DIR)/logs/5_5_sram.log || true
+
 # ================================================================== final
 
-final-part: eco2-part
+final-part: sram-part
 	@$(STAGE) $(PART_DIR)/6_final.odb $(PART_DIR)/logs/6_final.log \
-	    $(PART_DIR)/5_4_eco.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/final_part.tcl -- \
+	    $(PART_DIR)/5_5_sram.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/final_part.tcl -- \
 	    env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/final_part.tcl
 	@$(COUNT_UNAPPROVED) --top hpb_part --macro 'RM_IHPSG13_*' $(PART_DIR)/6_final.v
 	@sed -n '/^timing summary/,/^end of summary/p' $(PART_DIR)/logs/6_final.log | grep -E '^(timing|worst|tns|  cells)'

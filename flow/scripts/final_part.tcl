@@ -6,7 +6,7 @@
 source $::env(HPB_ROOT)/flow/scripts/setup.tcl
 source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
 source $::env(HPB_ROOT)/flow/scripts/extracted.tcl
-load_stage 5_4_eco
+load_stage 5_5_sram
 
 # ================================================================== fill
 
