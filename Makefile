@@ -53,6 +53,8 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PART_DB     ?= build/hpb_part/3_3_place.odb
 TOP_DB      ?= build/hpb_top/3_3_place.odb
+# Metal1 and pins show a placement; PICTURE_LAYERS=Metal2,Metal3,Metal4,Metal5,OUTLINE the routing
+PICTURE_LAYERS ?= Metal1,OUTLINE,PIN
 
 .PHONY: pictures
 pictures:
@@ -60,10 +62,10 @@ pictures:
 	echo "read_db $(PART_DB); write_def $(PICTURE_DIR)/hpb_part.def" | openroad -no_init -exit -threads 1 >$(PICTURE_DIR)/def_part.log
 	echo "read_db $(TOP_DB); write_def $(PICTURE_DIR)/hpb_top.def" | openroad -no_init -exit -threads 1 >$(PICTURE_DIR)/def_top.log
 	klayout -zz -r scripts/layout_picture.py -rd def=$(PICTURE_DIR)/hpb_part.def -rd png=$(PICTURE_DIR)/hpb_part.png -rd width=400 \
-	    -rd layers="Metal1,OUTLINE,PIN" \
+	    -rd layers="$(PICTURE_LAYERS)" \
 	    -rd lefs="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 	klayout -zz -r scripts/layout_picture.py -rd def=$(PICTURE_DIR)/hpb_top.def -rd png=$(PICTURE_DIR)/hpb_top.png -rd width=400 \
-	    -rd layers="Metal1,OUTLINE,PIN" \
+	    -rd layers="$(PICTURE_LAYERS)" \
 	    -rd lefs="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/hpb_part/views/hpb_part.lef"
 
 # ---------------------------------------------------------------- sign-off

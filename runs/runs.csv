@@ -41,3 +41,7 @@ S1,hpb_part,sign-off timing,603f2b8,-0.326,,,,,,"signoff --only timing on the fi
 R14,hpb_part,routed repair,603f2b8 (uncommitted eco),-0.148,,0.063,,13,,"repair stage with 1.12 and 0.88 times the extracted capacitance per corner and the port buffers added there: 526 cells changed, 756 nets rerouted; the incremental global route overflowed the column and led three output-buffer nets over bank 1, where 13 shorts with the supply straps stayed for 64 passes; stopped"
 T10,hpb_top,routed repair (trial),8681c64,-0.184,-0.184,0.054,0,0,,"5_3_eco on T8 with per-corner parasitics and locked placement: -0.093 ns setup and +0.026 ns hold before, 24 hold buffers and 8 repair buffers, 32 cells changed, 61 nets rerouted, 0 violations; signoff --only timing on its final database: setup -0.18374 ns (u_merger.part[1] to u_part2/dr_ready, the flow's own figure), 1 SRAM output at 64.74 fF against 64"
 C2,both,placement (CI),ef83bf7,-0.024 / 0.081,,,,,,"clean-checkout CI run, empty HOME, 8 min 56 s: every step passed; partition with port buffers 18,667 cells placed at 50.5% (floorplan check), placed WNS -0.024 ns on scan_en paths that only the flow's free test mode times; top placed WNS +0.081 ns; all 12 chains shift"
+R15,hpb_part,routed repair,392dc86,0.047,0.000,0.059,0,0,284298,"port buffers at placement (93), route 0 violations with 1 antenna round; first repair round from -1.343 ns setup at 1.12 times the capacitance: 85 cells changed, 192 nets rerouted, then -0.087 / -0.030 ns extracted; second round: 14 cells, 27 nets, +0.047 / +0.059 ns"
+S2,hpb_part,sign-off (full),392dc86,,,,,,,"full run on R15: routing, antenna, DRC, LVS, power, IR, slack, clocks, crossings, equivalence, gate simulation, coverage and mutants pass; fails only capacitance at 4 bank read-data pins (77.17 fF at slow against 64), and the two pending rows that no longer fail"
+R16,hpb_part,bank output buffers,9751c7b,0.042,0.000,0.061,0,0,284806,"5_5_sram: 36 read-data buffers moved beside their pins and 35 inserted, 142 nets rerouted, 0 violations after 1 antenna round; final extracted +0.042 / +0.061 ns, no electrical violation in the flow's report"
+S3,hpb_part,sign-off (full),9751c7b,0.042,,0.061,0,0,286069,"SIGNOFF PASS, 28 checks passed: setup +0.0419 ns (slow, drain_pair to the pair-0 clock-gate enable), hold +0.0611 ns (fast), 0 DRC, LVS clean, IR 0.21% (VSS), 22.33 mW at typical on test=workload, lines 100%, branches 97.98%, mutants 93.3% and 85% control; figures recorded in runs/signoff.csv"

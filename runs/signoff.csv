@@ -1,0 +1,14 @@
+name,figure,value
+hpb_part,bench_events_per_cycle,1.9393
+hpb_part,cell_area_um2,286069
+hpb_part,core_area_um2,1.21714e+06
+hpb_part,die_area_um2,1.2454e+06
+hpb_part,excepted_endpoints,0
+hpb_part,exceptions,4
+hpb_part,hold_slack_ns,0.061149
+hpb_part,period_ns,8.47
+hpb_part,power_mw,22.3269
+hpb_part,setup_slack_ns,0.041918
+hpb_part,synth_cells,15383
+hpb_part,timed_endpoints,7786
+hpb_part,wire_length_um,1.01513e+06
