@@ -73,7 +73,7 @@ pictures:
 # level, then the project's own checks on the final netlists. Each step runs
 # even when an earlier one failed, and the target fails at the end if any
 # did. It takes hours and runs outside CI.
-SIGNOFF_STEPS = gds-part signoff-part views-final gds-top signoff-top \
+SIGNOFF_STEPS = gds-part signoff-part views-final gds-top views-top signoff-top \
     flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part \
     ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final xprop count-final
 

@@ -10,9 +10,8 @@ Larvikite-HPB integration notes
 1. Block
 ========
 
-``hpb_top`` is a hard macro of about 2,097 x 3,074 um (derived from the
-partition's current outline; the outline is fixed at RTL freeze), taller
-than wide. The event lanes and
+``hpb_top`` is a hard macro of 2,097.36 x 3,073.50 um, taller than wide;
+the outline is fixed from RTL freeze on (specification, section 9.3). The event lanes and
 ``clk_core`` enter on the south edge, and the readout stream and ``clk_rd``
 leave on the north edge. Its supply pins are TopMetal2 straps, and its
 signals use Metal1 to Metal5. The ports and their
@@ -22,23 +21,30 @@ to 6.
 2. Hand-off views
 =================
 
-The views delivered for each level are listed in the table below. The
+The views delivered for each level are listed in the table below, with
+the file that ``make signoff`` builds for each under ``build/``. The
 partition views are needed only to re-time or re-verify the top flat.
 
-==========================  ==========  ==========  ===============================
-View                        hpb_top     hpb_part    Note
-==========================  ==========  ==========  ===============================
-GDS                         yes         yes         top GDS contains the partitions
-LEF abstract                yes         yes         pins, obstructions, supply pins
-Liberty timing model        yes         yes         slow, fast and typical corners
-Gate-level netlist          yes         yes         after scan insertion and ECO
-SPEF                        yes         yes         each corner
-SDC                         yes         yes         ``func`` and ``shift`` modes
-Approved-cell report        yes         yes         instances outside the list
-==========================  ==========  ==========  ===============================
+==========================  ======================================  ======================================
+View                        hpb_top                                 hpb_part
+==========================  ======================================  ======================================
+GDS                         ``hpb_top/6_final.gds``, with the       ``hpb_part/6_final.gds``
+                            partitions and SRAMs merged in
+LEF abstract                ``hpb_top/views/hpb_top.lef``           ``hpb_part/views/hpb_part.lef``
+Liberty timing model        ``hpb_top/views/hpb_top_CORNER.lib``    ``hpb_part/views/hpb_part_CORNER.lib``
+Gate-level netlist          ``hpb_top/6_final.v``                   ``hpb_part/6_final.v``
+SPEF                        ``hpb_top/6_final_CORNER.spef``         ``hpb_part/6_final_CORNER.spef``
+SDC                         ``flow/constraints/hpb_top.sdc``        ``flow/constraints/hpb_part.sdc``
+Approved-cell report        ``make count-final``                    ``make count-final``
+==========================  ======================================  ======================================
 
-The Liberty corners are slow (1.08 V, 125 C), fast (1.32 V, -40 C) and
-typical (1.2 V, 25 C).
+CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) or ``fast``
+(1.32 V, -40 C). Each Liberty view is written in a session that holds its
+own corner alone, from the final database with the clocks propagated
+through the built trees and the extracted parasitics of that corner (the
+kit's nominal extraction, its capacitance taken 1.12 times at slow and
+0.88 times at fast). The SDC holds both modes, chosen by ``SIGNOFF_MODE``
+(``func`` or ``shift``).
 
 3. Clocks and resets
 ====================

@@ -84,3 +84,21 @@ gds-top: final-top
 	    env TOP_DIR=$(TOP_DIR) TOP_LYT=$(TOP_LYT) TOP_GDS_INPUTS="$(TOP_GDS_INPUTS)" \
 	    TOP_LEFS="$(TABLE_SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PART_VIEWS)/hpb_part.lef" \
 	    $(TOP_SCRIPTS)/gds_top.sh
+
+# ================================================================== hand-off views
+
+# The top's abstract and timing views for chip integration, one corner a
+# session, from the final database and its extracted parasitics.
+TOP_VIEWS ?= $(TOP_DIR)/views
+
+.PHONY: views-top
+views-top: final-top
+	@$(STAGE) $(TOP_VIEWS)/hpb_top.lef $(TOP_VIEWS)/logs/abstract.log \
+	    $(TOP_DIR)/6_final.odb $(TOP_SCRIPTS)/views_top.tcl -- \
+	    env $(TOP_ENV) TOP_VIEWS=$(TOP_VIEWS) VIEW_CORNER=abstract $(OPENROAD_TOP) $(TOP_SCRIPTS)/views_top.tcl
+	@for corner in slow typ fast; do \
+	    $(STAGE) $(TOP_VIEWS)/hpb_top_$$corner.lib $(TOP_VIEWS)/logs/$$corner.log \
+	        $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final_$$corner.spef $(TOP_SDC) $(PART_VIEW_FILES) \
+	        $(TOP_SCRIPTS)/load_top.tcl $(TOP_SCRIPTS)/views_top.tcl -- \
+	        env $(TOP_ENV) TOP_VIEWS=$(TOP_VIEWS) VIEW_CORNER=$$corner $(OPENROAD_TOP) $(TOP_SCRIPTS)/views_top.tcl || exit 1; \
+	done
