@@ -45,3 +45,7 @@ R15,hpb_part,routed repair,392dc86,0.047,0.000,0.059,0,0,284298,"port buffers at
 S2,hpb_part,sign-off (full),392dc86,,,,,,,"full run on R15: routing, antenna, DRC, LVS, power, IR, slack, clocks, crossings, equivalence, gate simulation, coverage and mutants pass; fails only capacitance at 4 bank read-data pins (77.17 fF at slow against 64), and the two pending rows that no longer fail"
 R16,hpb_part,bank output buffers,9751c7b,0.042,0.000,0.061,0,0,284806,"5_5_sram: 36 read-data buffers moved beside their pins and 35 inserted, 142 nets rerouted, 0 violations after 1 antenna round; final extracted +0.042 / +0.061 ns, no electrical violation in the flow's report"
 S3,hpb_part,sign-off (full),9751c7b,0.042,,0.061,0,0,286069,"SIGNOFF PASS, 28 checks passed: setup +0.0419 ns (slow, drain_pair to the pair-0 clock-gate enable), hold +0.0611 ns (fast), 0 DRC, LVS clean, IR 0.21% (VSS), 22.33 mW at typical on test=workload, lines 100%, branches 97.98%, mutants 93.3% and 85% control; figures recorded in runs/signoff.csv"
+T11,hpb_top,routed repair,b9dd96c,-0.199,-1.232,0.052,0,0,,"top rebuilt on the signed-off partition's final views (clock-tree path 1.789 ns at slow); global route +0.177 / +0.053 ns with 296 hold buffers; route 0 violations after 2 antenna rounds; extracted +0.310 / +0.005 ns; first repair round (5 repair buffers, 10 hold buffers, 30 nets rerouted) then -0.199 ns at u_queue1.entries"
+T12,hpb_top,routed repair,b9dd96c,-0.055,-0.125,0.052,0,0,,"second round: 2 cells changed, 4 nets rerouted, its own figure +0.308 ns; extracted -0.055 ns at u_queue2.entries, through a single-drive buffer at 0.223 pF and 1.39 ns slew"
+T13,hpb_top,routed repair,b9dd96c,0.308,0.000,0.052,0,0,,"third round: 1 cell resized, 2 nets rerouted, no antenna round; extracted +0.308 / +0.052 ns"
+T13,hpb_top,routed repair,b9dd96c,0.308,0.000,0.052,0,0,498577,"third round: 1 cell resized, 2 nets rerouted, no antenna round; final extracted +0.308 / +0.052 ns, 306 hold buffers (1.00% of cell area)"
