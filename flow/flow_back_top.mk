@@ -13,7 +13,7 @@ PART_SPEF   := $(if $(filter %/6_final.odb,$(PART_PLACED)),$(PART_DIR)/6_final)
 TOP_BACK_SETUP = $(TOP_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(TOP_SCRIPTS)/back_top.tcl
 TOP_BACK_ENV   = $(TOP_ENV) HPB_CLOCK_CELLS=$(CELLS_DIR)/clock_tree_cells.txt
 
-.PHONY: cts-top repair-top groute-top route-top eco-top eco2-top eco3-top final-top gds-top
+.PHONY: cts-top repair-top groute-top route-top eco-top eco2-top eco3-top sram-top final-top gds-top
 
 # ================================================================== clock trees
 
@@ -69,11 +69,18 @@ eco3-top: eco2-top
 	        env $(TOP_BACK_ENV) ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_TOP) $(TOP_SCRIPTS)/eco_top.tcl'
 	@grep -E '^eco |^\[INFO DRT-0199\]|^timing summary|^worst|^tns|^  cells' $(TOP_DIR)/logs/5_5_eco.log || true
 
+# The tables' read-data buffers beside their pins
+sram-top: eco3-top
+	@$(STAGE) $(TOP_DIR)/5_6_sram.odb $(TOP_DIR)/logs/5_6_sram.log \
+	    $(TOP_DIR)/5_5_eco.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/sram_outputs_top.tcl -- \
+	    env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/sram_outputs_top.tcl
+	@grep -E '^moved |^inserted |^table output|^nets rerouted|^antenna rounds|^\[INFO DRT-0199\]' $(TOP_DIR)/logs/5_6_sram.log || true
+
 # ================================================================== final
 
-final-top: eco3-top
+final-top: sram-top
 	@$(STAGE) $(TOP_DIR)/6_final.odb $(TOP_DIR)/logs/6_final.log \
-	    $(TOP_DIR)/5_5_eco.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/extracted.tcl $(TOP_SCRIPTS)/final_top.tcl -- \
+	    $(TOP_DIR)/5_6_sram.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/extracted.tcl $(TOP_SCRIPTS)/final_top.tcl -- \
 	    env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/final_top.tcl
 	@$(COUNT_UNAPPROVED) --top hpb_top --macro 'RM_IHPSG13_*' --macro hpb_part $(TOP_DIR)/6_final.v
 	@sed -n '/^timing summary/,/^end of summary/p' $(TOP_DIR)/logs/6_final.log | grep -E '^(timing|worst|tns|  cells)'

@@ -49,3 +49,4 @@ T11,hpb_top,routed repair,b9dd96c,-0.199,-1.232,0.052,0,0,,"top rebuilt on the s
 T12,hpb_top,routed repair,b9dd96c,-0.055,-0.125,0.052,0,0,,"second round: 2 cells changed, 4 nets rerouted, its own figure +0.308 ns; extracted -0.055 ns at u_queue2.entries, through a single-drive buffer at 0.223 pF and 1.39 ns slew"
 T13,hpb_top,routed repair,b9dd96c,0.308,0.000,0.052,0,0,,"third round: 1 cell resized, 2 nets rerouted, no antenna round; extracted +0.308 / +0.052 ns"
 T13,hpb_top,routed repair,b9dd96c,0.308,0.000,0.052,0,0,498577,"third round: 1 cell resized, 2 nets rerouted, no antenna round; final extracted +0.308 / +0.052 ns, 306 hold buffers (1.00% of cell area)"
+S4,hpb_top,sign-off (full),8e8eedc,0.327,,0.052,0,0,500972,"full run on T13: 29 checks pass (slack, DRC 0, LVS, power 149.8 mW, IR 0.083%, levels on the signed-off partition, 80,276 cells over all levels); fails only capacitance at one table output (u_table1 A_DOUT[21], 66.29 fF against 64)"

@@ -86,7 +86,7 @@ env FLAT_TOP=$(FLAT_TOP) FLAT_PART=$(FLAT_PART) FLAT_INSTANCES="$(FLAT_INSTANCES
 endef
 
 # Lines of a session's log that carry its result
-FLAT_RESULT      = grep -E '^(setup|hold) |^  [0-9]+ loaded drivers|^flat_timing|^Error'
+FLAT_RESULT      = grep -E '^(setup|hold) |^  [0-9]+ loaded drivers|^  (setup|hold) +failing|^flat_timing|^Error'
 INSERTION_RESULT = grep -E '^(clk_|level|top |u_part[0-9] |latest|earliest|  +[0-9.-]+ ns|insertion_delay)|^Error'
 
 flat-timing: $(FLAT_INPUTS)

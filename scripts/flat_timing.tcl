@@ -22,7 +22,12 @@ proc existing {paths} {
     return $paths
 }
 
-# SPEF names its own hierarchy divider, which the reader must follow.
+# SPEF names its own hierarchy divider (OpenROAD writes '|'). Read under
+# -path INSTANCE with that divider set, the partition's nets whose flat
+# names hold a '/' (those of hierarchical synthesis, u_histogram/...) found
+# no match, so 16,000 of its drivers stayed unannotated. Under the timer's
+# own '/' they all match, and so does the top's flat netlist. The file
+# must still declare its divider.
 proc read_parasitics {path args} {
     set handle [open $path]
     set divider ""
@@ -31,9 +36,7 @@ proc read_parasitics {path args} {
     }
     close $handle
     if {$divider eq ""} { error "flat_timing: no *DIVIDER line in $path" }
-    sta::set_path_divider $divider
     read_spef {*}$args $path
-    sta::set_path_divider /
 }
 
 set top_level  [setting FLAT_TOP]
@@ -180,6 +183,24 @@ foreach {label side} {setup max hold min} {
     if {!$ok} { incr misses }
     puts [format "%-6s %-6s %-6s %12.3f %14.3f %10d  %s" $label $role $mode $worst $total $failing \
         [expr {$ok ? "PASS" : "FAIL"}]]
+}
+
+# Where the failing paths start: at a block input port, whose budget is
+# counted from the mean clock arrival over every register that the session
+# sees (the partitions' too, when flat), or at a register. This splits the
+# count; it changes no verdict.
+foreach {label side} {setup max hold min} {
+    set from_ports 0
+    set from_registers 0
+    foreach path [find_timing_paths -path_delay $side -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_property $start direction] eq "input" && [llength [get_ports -quiet [get_full_name $start]]]} {
+            incr from_ports
+        } else {
+            incr from_registers
+        }
+    }
+    puts [format "  %-6s failing endpoints from input ports %d, from registers %d" $label $from_ports $from_registers]
 }
 
 if {$misses} {
