@@ -13,16 +13,16 @@ hpb_part,synth_cells,15383
 hpb_part,timed_endpoints,7786
 hpb_part,wire_length_um,1.01513e+06
 hpb_top,bench_events_per_cycle,1.9393
-hpb_top,cell_area_um2,500972
+hpb_top,cell_area_um2,502206
 hpb_top,core_area_um2,6.44474e+06
 hpb_top,die_area_um2,6.44624e+06
 hpb_top,excepted_endpoints,1836
 hpb_top,exceptions,10
-hpb_top,hold_slack_ns,0.051642
+hpb_top,hold_slack_ns,0.044744
 hpb_top,max_delays_ns,8.47
 hpb_top,period_ns,8.47
-hpb_top,power_mw,149.789
-hpb_top,setup_slack_ns,0.326915
+hpb_top,power_mw,149.881
+hpb_top,setup_slack_ns,0.325729
 hpb_top,synth_cells,24064
 hpb_top,timed_endpoints,19388
-hpb_top,wire_length_um,1.75097e+06
+hpb_top,wire_length_um,1.75172e+06

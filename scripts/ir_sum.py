@@ -22,14 +22,24 @@ def level_drops(path, rails):
     if ir.get("status") not in ("pass", "fail"):
         raise ValueError(f"{path}: the ir check did not run (status {ir.get('status')})")
 
+    # A check's own figures are objects with a value; the report's are bare
     figures = dict(report.get("figures", {}))
-    figures.update(ir.get("figures", {}))
+    for key, value in ir.get("figures", {}).items():
+        figures[key] = value["value"] if isinstance(value, dict) else value
     per_net = {}
     for key, value in figures.items():
         for pattern in PER_NET:
             match = pattern.match(key)
             if match:
                 per_net[match.group(1)] = float(value)
+    # Each rail's item, 'drop/RAIL', opens with its drop in percent
+    for item in ir.get("items", []):
+        match = re.match(r"^drop/(\w+)$", item.get("name", ""))
+        if match:
+            number = re.match(r"^\s*([0-9.]+) %", item.get("text", ""))
+            if not number:
+                raise ValueError(f"{path}: unread ir item {item.get('name')}: {item.get('text')}")
+            per_net.setdefault(match.group(1), float(number.group(1)))
 
     # A single figure is the level's worst rail, so it stands for each rail.
     drops = {}
