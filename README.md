@@ -27,6 +27,12 @@ called for an RTL change. The frozen outlines of both levels are in the
 specification, section 9.3. A later RTL change needs a reason from a
 report, a review or a failing test.
 
+`make signoff` on commit 6870787, with every flow stage of the build up
+to date, ran both sign-off runs to SIGNOFF PASS (the `record` check
+among them) and every own check, and ended with `failed: flat-timing`,
+the one open miss below (run SO1). It was not run from a clean checkout
+in one piece: the stages were built by the same targets one at a time.
+
 Closed:
 
 - `hpb_part`: SIGNOFF PASS from `signoff run signoff/hpb_part.toml`
