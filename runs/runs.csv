@@ -53,4 +53,4 @@ S4,hpb_top,sign-off (full),8e8eedc,0.327,,0.052,0,0,500972,"full run on T13: 29 
 T14,hpb_top,table output buffers,200625a,0.318,0.000,0.045,0,0,,"5_6_sram: 97 table read-data buffers beside their pins, 194 nets rerouted, 0 violations; final extracted +0.318 / +0.045 ns, no electrical violation in the flow's report"
 S5,hpb_top,sign-off (full),200625a,0.326,,0.045,0,0,502206,"SIGNOFF PASS, 30 checks passed, levels on S3: setup +0.3257 ns (slow), hold +0.0447 ns (fast), 0 DRC, LVS clean, IR 0.086% (VDD), 149.88 mW at typical (SRAMs 99.16 mW), lines 99.40%, branches 95.74%, mutants 93.3% and 75% control, 80,276 cells over all levels; own checks on S3 and S5: flat setup +0.043 ns, flat hold -0.166 ns on lane inputs only, insertion 3.334 ns max, IR sum 0.279% (VSS), hold share 1.00% at each level, TopMetal2 clean, 0 unapproved, all chains shift"
 C3,both,test (CI),6870787,,,,,,,"clean-checkout CI run, empty HOME, 8 min 57 s: every step passed"
-SO1,both,make signoff,6870787,,,,,,,"make signoff on the session's build, every flow stage up to date (none reran): signoff PASS at hpb_part (29 checks, record among them) and hpb_top (31 checks, record among them); every own check passes but flat timing, whose hold fails only on the event-lane input paths; the target ends with 'failed: flat-timing'"
+SO1,both,make signoff,6870787,,,,,,,"make signoff on the working build, every flow stage up to date (none reran): signoff PASS at hpb_part (29 checks, record among them) and hpb_top (31 checks, record among them); every own check passes but flat timing, whose hold fails only on the event-lane input paths; the target ends with 'failed: flat-timing'"

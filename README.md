@@ -116,7 +116,8 @@ top with its own stages and three repair rounds), runs `signoff run` at
 both levels and then the own checks (flat timing, insertion delay, hold
 share, floorplan, IR sum, TopMetal2 spacing, scan shift on the final
 netlists, four-state reset simulation, approved-cell count). Its stages' times
-in this session's runs add up to about three hours; it runs outside CI. The sign-off
+in the runs of `runs/runs.csv` add up to about three hours; it runs
+outside CI. The sign-off
 runs' main figures are kept in `runs/signoff.csv`, which `signoff run
 --record` writes and the `record` check compares.
 
