@@ -18,6 +18,7 @@ include flow/flow_back.mk
 include flow/flow_back_top.mk
 include tests/tests.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # ---------------------------------------------------------------- model
 model-test:
@@ -44,7 +45,7 @@ early-top: place-top
 
 ci: model-test bench-top bench-part test-count-unapproved ci-flow check-floorplan-part test-check-floorplan early-part \
     check-floorplan-top test-check-floorplan-top early-top \
-    xprop test-xprop scan-shift-part scan-shift-top test-scan-shift
+    xprop test-xprop reset-phase test-reset-phase scan-shift-part scan-shift-top test-scan-shift
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the records under runs/, from a level's database
@@ -74,14 +75,16 @@ pictures:
 # even when an earlier one failed, and the target fails at the end if any
 # did. It takes hours and runs outside CI.
 SIGNOFF_STEPS = gds-part signoff-part views-final gds-top views-top signoff-top \
-    flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part \
+    flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock \
     ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final xprop count-final
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	    echo "==== $$step"; \
+	    started=$$(date +%s); \
+	    echo "==== $$step, started $$(date -u +%H:%M:%S)"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    echo "==== $$step, $$(( $$(date +%s) - started )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

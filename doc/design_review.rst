@@ -153,6 +153,18 @@ failing case, severity, fix and the test or run that covers it.
        domain's reset arrives as a flag through a two-flop synchronizer, and
        the flush is a request and acknowledge handshake in which a pointer
        moves only while the other side is stopped.
-     - A separate harness placed 1,500 resets of either domain at every
-       phase of the other clock with no lost, doubled or corrupted beat.
-       Testbench reset runs.
+     - The testbench ``tb/reset_phase_tb.sv`` (``make reset-phase``,
+       seed 1) runs the readout FIFO with its reset and flag
+       synchronizers and the beat slice. It placed 802 ``rst_core_n``
+       resets, each at its own offset after a ``clk_rd`` edge, and 802
+       ``rst_rd_n`` resets, each at its own offset after a ``clk_core``
+       edge. The first half alternate and the rest are drawn at random,
+       and 802 are at the 40 ns minimum. The offsets step through each
+       period by 12.5 ps and 10.6 ps, include the edge itself and 1 ps
+       either side of it, and hit every hundredth of both periods. Of
+       32,623 beats written, 16,512 were read in order and checked with
+       no doubled or corrupted beat, the other 16,111 were lost only to
+       flushes, and 709 abort beats closed open records. No error was
+       found. ``make test-reset-phase`` shows the testbench failing on a
+       FIFO whose read side skips its pointer clear. Resets of both
+       domains that overlap are not placed. Testbench reset runs.

@@ -297,9 +297,13 @@ Reset                    Effect
 ``rst_core_n`` alone     All ``clk_core`` logic, settings and counts return to reset.
                          Open and pending frames are lost. The readout FIFO is
                          flushed. A beat already presented on ``ro_*`` stays until
-                         it is taken. If that beat, or an earlier one, opened a
-                         record that has not ended, the next beat is an abort beat
-                         (type 2, bit 0 set, ``ro_last`` high).
+                         it is taken. The reset reaches the read side through a
+                         two-flop synchronizer, so up to two further beats that
+                         were written before the reset can still be presented
+                         within three ``clk_rd`` cycles of it. If any of these
+                         beats, or an earlier one, opened a record that has not
+                         ended, the next beat is an abort beat (type 2, bit 0
+                         set, ``ro_last`` high).
 ``rst_rd_n`` alone       ``ro_valid`` is low during the reset. The readout FIFO is
                          flushed. The record being written into it at the reset is
                          dropped to its end, whether a tile or a trailer, and

@@ -40,6 +40,7 @@ fi
 mkdir -p "$(dirname "$output")" "$(dirname "$log")"
 rm -f "$hash_file"
 echo "$(basename "$output"): running, log in $log"
+started=$SECONDS
 if ! "$@" >"$log" 2>&1; then
     tail -n 30 "$log" >&2
     echo "stage.sh: $(basename "$output") failed, see $log" >&2
@@ -50,3 +51,4 @@ if [[ ! -f $output ]]; then
     exit 1
 fi
 echo "$hash" >"$hash_file"
+echo "$(basename "$output"): done in $((SECONDS - started)) s"

@@ -18,12 +18,13 @@ CHECK_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TABLE_SRAM  = RM_IHPSG13_1P_256x32_c2_bm_bist
 BANK_SRAM   = RM_IHPSG13_2P_512x32_c2_bm_bist
 
-.PHONY: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part
+.PHONY: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 .PHONY: own-checks test-own-checks test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing
+.PHONY: test-bank-clock
 
-own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part
+own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 
-test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing
+test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock
 
 # ================================================================== inputs
 
@@ -108,6 +109,32 @@ insertion-delay: $(FLAT_INPUTS)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; $(call flat_session,slow,func,insertion,$(FLAT_SDC),$(CHECK_DIR)/insertion_delay.log) || status=1; \
 	    $(INSERTION_RESULT) $(CHECK_DIR)/insertion_delay.log || status=1; exit $$status
+
+# ================================================================== bank clocks
+
+BANK_CORNERS          ?= slow typ fast
+BANK_SPEF_NAME_slow   ?= slow_1p08V_125C
+BANK_SPEF_NAME_typ    ?= typ_1p20V_25C
+BANK_SPEF_NAME_fast   ?= fast_1p32V_m40C
+BANK_LIBERTY_slow     ?= $(CHECK_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_SRAMS)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib
+BANK_LIBERTY_typ      ?= $(CHECK_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(CHECK_SRAMS)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib
+BANK_LIBERTY_fast     ?= $(CHECK_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_SRAMS)/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib
+
+# bank_session CORNER,EXTRA,LOG
+define bank_session
+env BANK_CORNER=$(1) BANK_NETLIST=$(PART_SIGNOFF)/layout/final.v \
+    BANK_SPEF=$(PART_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_$(1)).spef \
+    BANK_LIBERTY="$(BANK_LIBERTY_$(1))" BANK_SDC=$(HPB_ROOT)/flow/constraints/hpb_part.sdc BANK_EXTRA=$(2) \
+    sta -no_init -exit $(HPB_ROOT)/scripts/bank_clock.tcl >$(3) 2>&1
+endef
+
+bank-clock:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(foreach corner,$(BANK_CORNERS), \
+	    $(call bank_session,$(corner),,$(CHECK_DIR)/bank_clock_$(corner).log) || status=1; \
+	    grep -E '^bank|^  |^Error' $(CHECK_DIR)/bank_clock_$(corner).log || status=1;) \
+	exit $$status
 
 # ================================================================== hold buffers
 
@@ -258,3 +285,13 @@ test-tm2-spacing:
 	@cat $(CHECK_DIR)/tests/tm2_spacing.log
 	@grep -qE '^tm2_spacing .*: close pairs 1 .*worst spacing 4.000 um: FAIL$$' $(CHECK_DIR)/tests/tm2_spacing.log
 	@echo "tm2_spacing failed on the close straps, as expected"
+
+# Pair 1's bank 0, clocked 0.5 ns later, must fail
+test-bank-clock:
+	@mkdir -p $(CHECK_DIR)/tests
+	@if $(call bank_session,slow,$(CHECK_CASES)/bank_clock_late.tcl,$(CHECK_DIR)/tests/bank_clock.log); then \
+	    cat $(CHECK_DIR)/tests/bank_clock.log; echo "bank_clock passed a bank clocked 0.5 ns late"; exit 1; fi
+	@grep -E '^bank|^  ' $(CHECK_DIR)/tests/bank_clock.log
+	@grep -qE 'g_pair\[1\]\.g_bank\[0\]\.u_ram/u_macro .* FAIL$$' $(CHECK_DIR)/tests/bank_clock.log || \
+	    { echo "pair 1 bank 0 did not fail"; exit 1; }
+	@echo "bank_clock failed on the late bank, as expected"

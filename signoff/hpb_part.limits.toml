@@ -29,3 +29,10 @@ name           = ["clk_core"]
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# ---------------------------------------------------------------- outline
+# Outline fixed at RTL freeze: 823.68 x 1,512.00 um
+[[goal]]
+figure = "die_area_um2"
+min    = 1245300
+max    = 1245500

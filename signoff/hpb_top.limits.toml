@@ -6,7 +6,7 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size of the top's own logic is 17,000 cells; the ceiling is twice that
+# The top's own logic was estimated at 17,000 cells; the ceiling is twice that
 cells = 34000
 
 [limits]
@@ -77,3 +77,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_events_per_cycle"
 min    = 1.8
+
+# ---------------------------------------------------------------- outline
+# Outline fixed at RTL freeze: 2,097.36 x 3,073.50 um
+[[goal]]
+figure = "die_area_um2"
+min    = 6446000
+max    = 6446500

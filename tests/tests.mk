@@ -1,13 +1,15 @@
 # ------------------------------------------------------------------
 # tests.mk
-# Scan shift and four-state reset checks
+# Scan shift, four-state reset and reset phase checks
 # ------------------------------------------------------------------
 
 TESTS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SCAN_OUT   := $(TESTS_ROOT)/build/scan_sim
 XPROP_OUT  := $(TESTS_ROOT)/build/xprop
+PHASE_OUT  := $(TESTS_ROOT)/build/reset_phase
+PHASE_SEED ?= 1
 
-.PHONY: scan-shift-part scan-shift-top test-scan-shift xprop test-xprop
+.PHONY: scan-shift-part scan-shift-top test-scan-shift xprop test-xprop reset-phase test-reset-phase
 
 # ================================================================== scan shift
 
@@ -55,3 +57,25 @@ test-xprop:
 	@grep -qE '^(ro_valid|ro_last|ro_data)|  (ro_valid|ro_last|ro_data) unknown' $(XPROP_OUT)/no_rd_reset.log || \
 	    { echo "no readout output was unknown"; exit 1; }
 	@echo "xprop failed without a readout reset, as expected"
+
+# ================================================================== reset phase
+
+reset-phase:
+	@$(TESTS_ROOT)/tests/reset_phase/reset_phase.sh $(PHASE_OUT)/run $(TESTS_ROOT)/rtl/hpb_readout_fifo.v $(PHASE_SEED)
+
+# A FIFO whose read side acknowledges a flush without clearing its pointer
+# must fail, and fail after placed resets, not only at power-up.
+test-reset-phase:
+	@mkdir -p $(PHASE_OUT)/broken
+	@python3 $(TESTS_ROOT)/tests/reset_phase/break_fifo.py $(TESTS_ROOT)/rtl/hpb_readout_fifo.v \
+	    $(PHASE_OUT)/broken/hpb_readout_fifo.v
+	@if $(TESTS_ROOT)/tests/reset_phase/reset_phase.sh $(PHASE_OUT)/broken $(PHASE_OUT)/broken/hpb_readout_fifo.v \
+	        $(PHASE_SEED) >$(PHASE_OUT)/broken.log 2>&1; then \
+	    cat $(PHASE_OUT)/broken.log; echo "reset phase passed a broken FIFO"; exit 1; fi
+	@grep -m 3 '^ERROR .* after reset ' $(PHASE_OUT)/broken.log || true
+	@grep -E '^(resets|errors|RESET PHASE)' $(PHASE_OUT)/broken.log || true
+	@grep -qx 'RESET PHASE FAIL' $(PHASE_OUT)/broken.log || { tail -20 $(PHASE_OUT)/broken.log; \
+	    echo "the bench did not report FAIL"; exit 1; }
+	@grep -qE '^errors +[1-9][0-9]* +after [1-9][0-9]* resets ' $(PHASE_OUT)/broken.log || \
+	    { echo "no error after a placed reset"; exit 1; }
+	@echo "reset phase failed on the broken FIFO, as expected"
