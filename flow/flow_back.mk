@@ -7,7 +7,7 @@
 
 PART_BACK_SETUP = $(PART_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(FLOW_DIR)/scripts/back_part.tcl
 
-.PHONY: cts-part repair-part groute-part route-part eco-part eco2-part sram-part final-part gds-part
+.PHONY: cts-part repair-part groute-part route-part eco-part eco2-part sram-part clock-part eco3-part final-part gds-part
 
 # ================================================================== clock tree
 
@@ -62,11 +62,28 @@ sram-part: eco2-part
 	    env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/sram_outputs_part.tcl
 	@grep -E '^moved |^inserted |^bank output|^nets rerouted|^antenna rounds|^\[INFO DRT-0199\]' $(PART_DIR)/logs/5_5_sram.log || true
 
+# The banks clocked ahead of their read-data capture registers
+clock-part: sram-part
+	@$(STAGE) $(PART_DIR)/5_6_clock.odb $(PART_DIR)/logs/5_6_clock.log \
+	    $(PART_DIR)/5_5_sram.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/bank_clock_part.tcl -- \
+	    sh -c 'env $(PART_ENV) ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/scripts/bank_clock_part.tcl && \
+	        env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/bank_clock_part.tcl'
+	@grep -E '^bank clocks|^  u_histogram|^gate |^nets rerouted|^antenna rounds|^\[INFO DRT-0199\]' $(PART_DIR)/logs/5_6_clock.log || true
+
+# A third repair round: pair 0's gate, clocked earlier, leaves its enable
+# 0.17 ns short at the slow corner
+eco3-part: clock-part
+	@$(STAGE) $(PART_DIR)/5_7_eco.odb $(PART_DIR)/logs/5_7_eco.log \
+	    $(PART_DIR)/5_6_clock.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/eco_part.tcl -- \
+	    sh -c 'env $(PART_ENV) ECO_FROM=5_6_clock ECO_TO=5_7_eco ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/scripts/eco_part.tcl && \
+	        env $(PART_ENV) ECO_FROM=5_6_clock ECO_TO=5_7_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco_part.tcl'
+	@grep -E '^eco |^\[INFO DRT-0199\]|^timing summary|^worst|^tns' $(PART_DIR)/logs/5_7_eco.log || true
+
 # ================================================================== final
 
-final-part: sram-part
+final-part: eco3-part
 	@$(STAGE) $(PART_DIR)/6_final.odb $(PART_DIR)/logs/6_final.log \
-	    $(PART_DIR)/5_5_sram.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/final_part.tcl -- \
+	    $(PART_DIR)/5_7_eco.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/final_part.tcl -- \
 	    env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/final_part.tcl
 	@$(COUNT_UNAPPROVED) --top hpb_part --macro 'RM_IHPSG13_*' $(PART_DIR)/6_final.v
 	@sed -n '/^timing summary/,/^end of summary/p' $(PART_DIR)/logs/6_final.log | grep -E '^(timing|worst|tns|  cells)'

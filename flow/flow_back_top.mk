@@ -110,11 +110,12 @@ TOP_VIEWS ?= $(TOP_DIR)/views
 .PHONY: views-top
 views-top: final-top
 	@$(STAGE) $(TOP_VIEWS)/hpb_top.lef $(TOP_VIEWS)/logs/abstract.log \
-	    $(TOP_DIR)/6_final.odb $(TOP_SCRIPTS)/views_top.tcl -- \
+	    $(TOP_DIR)/6_final.odb $(PART_VIEWS)/hpb_part.lef $(TOP_SCRIPTS)/views_top.tcl \
+	    $(TOP_SCRIPTS)/view_figures.tcl $(TOP_SCRIPTS)/lef_antenna.py -- \
 	    env $(TOP_ENV) TOP_VIEWS=$(TOP_VIEWS) VIEW_CORNER=abstract $(OPENROAD_TOP) $(TOP_SCRIPTS)/views_top.tcl
 	@for corner in slow typ fast; do \
 	    $(STAGE) $(TOP_VIEWS)/hpb_top_$$corner.lib $(TOP_VIEWS)/logs/$$corner.log \
 	        $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final_$$corner.spef $(TOP_SDC) $(PART_VIEW_FILES) \
-	        $(TOP_SCRIPTS)/load_top.tcl $(TOP_SCRIPTS)/views_top.tcl -- \
+	        $(TOP_SCRIPTS)/load_top.tcl $(TOP_SCRIPTS)/views_top.tcl $(TOP_SCRIPTS)/view_figures.tcl -- \
 	        env $(TOP_ENV) TOP_VIEWS=$(TOP_VIEWS) VIEW_CORNER=$$corner $(OPENROAD_TOP) $(TOP_SCRIPTS)/views_top.tcl || exit 1; \
 	done

@@ -35,7 +35,7 @@ TOP_ENV   = TOP_BUILD=$(TOP_DIR) TOP_SDC=$(TOP_SDC) HPB_PART_VIEWS=$(PART_VIEWS)
 PART_PLACED ?= $(PART_DIR)/3_3_place.odb
 PART_SPEF   ?=
 VIEW_INPUTS  = $(PART_PLACED) $(if $(PART_SPEF),$(foreach c,slow typ fast,$(PART_SPEF)_$(c).spef)) \
-               $(PART_SDC) $(TOP_SCRIPTS)/views_part.tcl
+               $(PART_SDC) $(TOP_SCRIPTS)/views_part.tcl $(TOP_SCRIPTS)/view_figures.tcl $(TOP_SCRIPTS)/lef_antenna.py
 
 views-part: place-part
 	@$(STAGE) $(PART_VIEWS)/hpb_part.lef $(PART_VIEWS)/logs/abstract.log $(VIEW_INPUTS) -- \

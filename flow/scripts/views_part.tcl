@@ -14,9 +14,17 @@ file mkdir $views
 
 # ================================================================== abstract
 
+source [file join [file dirname [info script]] view_figures.tcl]
+
 if {$corner eq "abstract"} {
     read_db $::env(PART_PLACED)
-    write_abstract_lef -bloat_occupied_layers $views/hpb_part.lef
+    write_abstract_lef -bloat_occupied_layers $views/hpb_part_bare.lef
+    write_pin_connections $views/hpb_part_pins.txt
+    exec python3 [file join [file dirname [info script]] lef_antenna.py] \
+        --abstract $views/hpb_part_bare.lef --pins $views/hpb_part_pins.txt \
+        --lef $platform/lef/sg13g2_stdcell.lef \
+        --lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+        --out $views/hpb_part.lef >@ stdout
     exit
 }
 
@@ -85,4 +93,16 @@ close $latency
 puts [format "clock latency %s: sinks %d min %.3f mean %.3f max %.3f ns" $corner \
     [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end]]
 
+# Registers on the data ports, which the top's registers talk to
+set port_clocks [port_register_clocks [get_ports {q_valid q_data[*] dr_ready}] \
+    [get_ports {q_ready dr_valid dr_data[*]}]]
+set ports [arrival_figures $port_clocks clk_core]
+set latency [open $views/hpb_part_latency_$corner.txt a]
+puts $latency [format "corner %s port registers %d min %.3f mean %.3f max %.3f" $corner \
+    [dict get $ports count] [dict get $ports min_rise] [dict get $ports mean_rise] [dict get $ports max_rise]]
+close $latency
+puts [format "port registers %s: %d, earliest %.3f mean %.3f latest %.3f ns" $corner \
+    [dict get $ports count] [dict get $ports min_rise] [dict get $ports mean_rise] [dict get $ports max_rise]]
+
 write_timing_model -library_name hpb_part_$corner -cell_name hpb_part $views/hpb_part_$corner.lib
+set_clock_tree_path $views/hpb_part_$corner.lib clk_core $ports
