@@ -18,7 +18,6 @@ include flow/flow_back.mk
 include flow/flow_back_top.mk
 include tests/tests.mk
 include scripts/checks.mk
-include scripts/handoff.mk
 
 # ---------------------------------------------------------------- model
 model-test:
