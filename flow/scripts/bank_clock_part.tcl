@@ -10,6 +10,9 @@
 # fed from an earlier net of the ungated tree through a new buffer beside
 # that net's driver. Tying the gate to the net itself put its long wire on
 # the register tree's root, which moved every register 0.15 ns later.
+# The earlier gate clock leaves the gate's enable 0.17 ns short at the slow
+# corner, which resizing alone did not recover, so setup is repaired here
+# with buffering allowed before the changed nets are routed again.
 
 source $::env(HPB_ROOT)/flow/scripts/setup.tcl
 source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
@@ -108,6 +111,12 @@ foreach inst [$block getInsts] {
 
 # ================================================================== gate moves
 
+# Placement and master of every instance before the changes
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
 global_route -start_incremental
 
 set touched [dict create]
@@ -168,16 +177,37 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
         $latest $capture [$old_net getName] [$net getName] $arrival [$buffer getName]]
 }
 
-# The new buffers are legalized alone
+# ================================================================== repair
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -skip_buffer_removal
+
+# Only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set touched [$net getName] $net
+    }
+}
+puts "instances changed        $changed"
 
 # ================================================================== routing
 
