@@ -18,6 +18,8 @@ include flow/flow_back.mk
 include flow/flow_back_top.mk
 include tests/tests.mk
 include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/pictures.mk
 
 # ---------------------------------------------------------------- model
 model-test:
@@ -75,14 +77,15 @@ pictures:
 # did. It takes hours and runs outside CI.
 SIGNOFF_STEPS = gds-part signoff-part views-final gds-top views-top signoff-top \
     flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock \
-    ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final xprop count-final
+    ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final xprop count-final handoff compare-views
+SIGNOFF_RUN  ?= make-signoff
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    started=$$(date +%s); \
 	    echo "==== $$step, started $$(date -u +%H:%M:%S)"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    $(MAKE) --no-print-directory $$step HANDOFF_RUN=$(SIGNOFF_RUN) || failed="$$failed $$step"; \
 	    echo "==== $$step, $$(( $$(date +%s) - started )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -90,10 +93,10 @@ signoff:
 
 .PHONY: signoff-part signoff-top views-final scan-shift-final count-final
 signoff-part:
-	signoff run signoff/hpb_part.toml -j $(SIGNOFF_CORES) --out build/signoff/hpb_part.full
+	signoff run signoff/hpb_part.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_part.full
 
 signoff-top:
-	signoff run signoff/hpb_top.toml -j $(SIGNOFF_CORES) --out build/signoff/hpb_top.full
+	signoff run signoff/hpb_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_top.full
 
 views-final:
 	$(MAKE) --no-print-directory views-part PART_PLACED=$(PART_DIR)/6_final.odb PART_SPEF=$(PART_DIR)/6_final

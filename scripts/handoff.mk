@@ -1,0 +1,230 @@
+# ------------------------------------------------------------------
+# handoff.mk
+# Hand-off views of both levels for chip integration
+# ------------------------------------------------------------------
+
+# Included after the flow and checks files, whose paths it uses. Every
+# target here reads finished files under build/ and never starts a flow
+# stage, so a missing input is an error that names it.
+
+HANDOFF_DIR ?= $(HPB_ROOT)/build/handoff
+HANDOFF_TMP ?= $(HPB_ROOT)/build/handoff_tmp
+HANDOFF_RUN ?=
+HANDOFF      = $(PYTHON) $(HPB_ROOT)/scripts/handoff.py
+HANDOFF_SDC  = $(PYTHON) $(HPB_ROOT)/scripts/handoff_sdc.py
+HANDOFF_GDS  = $(KLAYOUT_PYTHON) $(HPB_ROOT)/scripts/handoff.py
+
+.PHONY: handoff test-handoff compare-views
+
+# ================================================================== corners and modes
+
+HANDOFF_ROLES  = slow typ fast
+HANDOFF_MODES  = func shift
+
+HANDOFF_CORNER_slow = slow_1p08V_125C
+HANDOFF_CORNER_typ  = typ_1p20V_25C
+HANDOFF_CORNER_fast = fast_1p32V_m40C
+HANDOFF_SRAM_slow   = slow_1p08V_125C
+HANDOFF_SRAM_typ    = typ_1p20V_25C
+HANDOFF_SRAM_fast   = fast_1p32V_m55C
+
+# ================================================================== levels
+
+HANDOFF_LEVELS = hpb_part hpb_top
+HANDOFF_MACROS = 'RM_IHPSG13_*' hpb_part
+
+handoff_db_hpb_part      = $(HPB_ROOT)/build/hpb_part/6_final.odb
+handoff_gds_hpb_part     = $(HPB_ROOT)/build/hpb_part/6_final.gds
+handoff_views_hpb_part   = $(HPB_ROOT)/build/hpb_part/views
+handoff_signoff_hpb_part = $(PART_SIGNOFF)
+handoff_sdc_hpb_part     = $(HPB_ROOT)/flow/constraints/hpb_part.sdc
+handoff_groups_hpb_part  = queue {q_*} drain {dr_*}
+
+handoff_db_hpb_top       = $(HPB_ROOT)/build/hpb_top/6_final.odb
+handoff_gds_hpb_top      = $(HPB_ROOT)/build/hpb_top/6_final.gds
+handoff_views_hpb_top    = $(HPB_ROOT)/build/hpb_top/views
+handoff_signoff_hpb_top  = $(TOP_SIGNOFF)
+handoff_sdc_hpb_top      = $(HPB_ROOT)/flow/constraints/hpb_top.sdc
+handoff_groups_hpb_top   = lane {ev0_* ev1_*} readout {ro_*}
+
+# Liberty of a level's contents at one corner: ROLE
+handoff_stdcell          = $(CHECK_KIT)/lib/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib
+handoff_liberty_hpb_part = $(call handoff_stdcell,$(1)) $(CHECK_SRAMS)/lib/$(BANK_SRAM)_$(HANDOFF_SRAM_$(1)).lib
+handoff_liberty_hpb_top  = $(call handoff_stdcell,$(1)) $(CHECK_SRAMS)/lib/$(TABLE_SRAM)_$(HANDOFF_SRAM_$(1)).lib \
+                           $(handoff_views_hpb_part)/hpb_part_$(1).lib
+
+handoff_spef = $(handoff_signoff_$(1))/parasitics/$(HANDOFF_CORNER_$(2)).spef
+
+HANDOFF_INPUTS = $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use_cells.txt \
+    $(foreach level,$(HANDOFF_LEVELS), \
+        $(handoff_db_$(level)) $(handoff_gds_$(level)) $(handoff_views_$(level))/$(level).lef \
+        $(handoff_signoff_$(level))/layout/final.v $(handoff_sdc_$(level)) \
+        $(foreach role,$(HANDOFF_ROLES), \
+            $(handoff_views_$(level))/$(level)_$(role).lib $(call handoff_spef,$(level),$(role)) \
+            $(call handoff_liberty_$(level),$(role))))
+
+# ================================================================== steps
+
+# handoff_netlist LEVEL
+# Three netlists from the final database, then the logical one against
+# the sign-off netlist that the parasitics and the SDC check were read on.
+define handoff_netlist
+@mkdir -p $(HANDOFF_TMP)/$(1)
+@env HANDOFF_LEVEL=$(1) HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_OUT=$(HANDOFF_TMP)/$(1) \
+    HANDOFF_LIBERTY="$(call handoff_liberty_$(1),slow)" \
+    openroad -no_init -threads 1 -exit $(HPB_ROOT)/scripts/handoff_netlist.tcl \
+    >$(HANDOFF_TMP)/$(1)/netlist.log 2>&1 || { tail -5 $(HANDOFF_TMP)/$(1)/netlist.log; exit 1; }
+@grep -E '^$(1): ' $(HANDOFF_TMP)/$(1)/netlist.log
+@$(HANDOFF) match --top $(1) --signoff $(handoff_signoff_$(1))/layout/final.v \
+    --netlist $(HANDOFF_TMP)/$(1)/$(1).v --physical $(HANDOFF_TMP)/$(1)/physical_cells.txt
+endef
+
+# handoff_timing LEVEL,MODES,ROLES,WORK: options of the timing sessions
+handoff_timing = --level $(1) --sdc $(handoff_sdc_$(1)) --netlist $(handoff_signoff_$(1))/layout/final.v \
+    --groups "$(handoff_groups_$(1))" --modes $(2) --work $(4) \
+    $(foreach role,$(3),--corner $(role) --liberty $(role)="$(call handoff_liberty_$(1),$(role))" \
+        --spef $(role)=$(call handoff_spef,$(1),$(role)))
+
+# handoff_generate LEVEL,MODE,WORK,COMMIT,RUN
+define handoff_generate
+@$(HANDOFF_SDC) --sdc $(handoff_sdc_$(1)) --level $(1) --mode $(2) \
+    $(foreach role,$(HANDOFF_ROLES),--arrival $(role)=$(3)/$(1)_$(role)_$(2)_project.txt) \
+    --origin "commit $$(cat $(4)), run $(5)" --out $(3)/$(1)_$(2).sdc
+endef
+
+# handoff_package LEVEL
+define handoff_package
+@$(HANDOFF) package --root $(HPB_ROOT) --dest $(HANDOFF_TMP)/package/$(1) --commit-file $(HANDOFF_TMP)/commit.txt \
+    --run "$(HANDOFF_RUN)" \
+    --file $(handoff_gds_$(1))=$(1).gds \
+    --file $(handoff_views_$(1))/$(1).lef \
+    $(foreach role,$(HANDOFF_ROLES),--file $(handoff_views_$(1))/$(1)_$(role).lib) \
+    $(foreach name,$(1).v $(1)_physical.v $(1)_pg.v,--file "$(HANDOFF_TMP)/$(1)/$(name)=$(name)=$(handoff_db_$(1))") \
+    $(foreach role,$(HANDOFF_ROLES),--file $(call handoff_spef,$(1),$(role))=$(1)_$(role).spef) \
+    $(foreach mode,$(HANDOFF_MODES),--file "$(HANDOFF_TMP)/sdc/$(1)_$(mode).sdc=$(1)_$(mode).sdc=$(handoff_sdc_$(1))") \
+    --file "$(HANDOFF_TMP)/$(1)/$(1)_cells.txt=$(1)_cells.txt=$(1)_physical.v" \
+    --file "$(HANDOFF_TMP)/all_levels_cells.txt=all_levels_cells.txt=hpb_top_physical.v and hpb_part_physical.v"
+endef
+
+# ================================================================== hand-off
+
+handoff:
+	@if [ -z "$(strip $(HANDOFF_RUN))" ]; then \
+	    echo "handoff: HANDOFF_RUN is empty; name the run, as in make handoff HANDOFF_RUN=trial"; exit 1; fi
+	@$(HANDOFF) inputs $(HANDOFF_INPUTS)
+	@rm -rf $(HANDOFF_TMP)/hpb_part $(HANDOFF_TMP)/hpb_top $(HANDOFF_TMP)/sdc $(HANDOFF_TMP)/cells $(HANDOFF_TMP)/package
+	@mkdir -p $(HANDOFF_TMP)/sdc
+	@$(HANDOFF) commit --root $(HPB_ROOT) --out $(HANDOFF_TMP)/commit.txt
+	@echo "==== netlists"
+	$(call handoff_netlist,hpb_part)
+	$(call handoff_netlist,hpb_top)
+	@echo "==== GDS"
+	@$(HANDOFF_GDS) gds --gds $(handoff_gds_hpb_part) --top hpb_part --netlist $(HANDOFF_TMP)/hpb_part/hpb_part.v \
+	    $(addprefix --macro ,$(HANDOFF_MACROS))
+	@$(HANDOFF_GDS) gds --gds $(handoff_gds_hpb_top) --top hpb_top --netlist $(HANDOFF_TMP)/hpb_top/hpb_top.v \
+	    --inner hpb_part=$(HANDOFF_TMP)/hpb_part/hpb_part.v --same-as hpb_part=$(handoff_gds_hpb_part) \
+	    $(addprefix --macro ,$(HANDOFF_MACROS))
+	@echo "==== clock arrival under the project's SDC"
+	@$(HANDOFF) measure $(call handoff_timing,hpb_part,$(HANDOFF_MODES),$(HANDOFF_ROLES),$(HANDOFF_TMP)/sdc)
+	@$(HANDOFF) measure $(call handoff_timing,hpb_top,$(HANDOFF_MODES),$(HANDOFF_ROLES),$(HANDOFF_TMP)/sdc)
+	@echo "==== hand-off SDC"
+	$(call handoff_generate,hpb_part,func,$(HANDOFF_TMP)/sdc,$(HANDOFF_TMP)/commit.txt,$(HANDOFF_RUN))
+	$(call handoff_generate,hpb_part,shift,$(HANDOFF_TMP)/sdc,$(HANDOFF_TMP)/commit.txt,$(HANDOFF_RUN))
+	$(call handoff_generate,hpb_top,func,$(HANDOFF_TMP)/sdc,$(HANDOFF_TMP)/commit.txt,$(HANDOFF_RUN))
+	$(call handoff_generate,hpb_top,shift,$(HANDOFF_TMP)/sdc,$(HANDOFF_TMP)/commit.txt,$(HANDOFF_RUN))
+	@$(HANDOFF) check $(call handoff_timing,hpb_part,$(HANDOFF_MODES),$(HANDOFF_ROLES),$(HANDOFF_TMP)/sdc) \
+	    $(foreach mode,$(HANDOFF_MODES),--generated $(mode)=$(HANDOFF_TMP)/sdc/hpb_part_$(mode).sdc) \
+	    --report $(HANDOFF_TMP)/sdc/sdc_check_hpb_part.txt
+	@$(HANDOFF) check $(call handoff_timing,hpb_top,$(HANDOFF_MODES),$(HANDOFF_ROLES),$(HANDOFF_TMP)/sdc) \
+	    $(foreach mode,$(HANDOFF_MODES),--generated $(mode)=$(HANDOFF_TMP)/sdc/hpb_top_$(mode).sdc) \
+	    --report $(HANDOFF_TMP)/sdc/sdc_check_hpb_top.txt
+	@echo "==== approved cells"
+	@$(HANDOFF) cells --part hpb_part --top hpb_top $(addprefix --macro ,$(HANDOFF_MACROS)) \
+	    --part-netlist $(HANDOFF_TMP)/hpb_part/hpb_part_physical.v --top-netlist $(HANDOFF_TMP)/hpb_top/hpb_top_physical.v \
+	    --flow-cells $(CELLS_DIR) --derive $(HANDOFF_TMP)/cells --commit-file $(HANDOFF_TMP)/commit.txt --run "$(HANDOFF_RUN)" \
+	    --part-db $(handoff_db_hpb_part) --top-db $(handoff_db_hpb_top) \
+	    --part-physical $(HANDOFF_TMP)/hpb_part/physical_cells.txt --top-physical $(HANDOFF_TMP)/hpb_top/physical_cells.txt \
+	    --part-out $(HANDOFF_TMP)/hpb_part/hpb_part_cells.txt --top-out $(HANDOFF_TMP)/hpb_top/hpb_top_cells.txt \
+	    --all-out $(HANDOFF_TMP)/all_levels_cells.txt
+	@echo "==== package"
+	$(call handoff_package,hpb_part)
+	$(call handoff_package,hpb_top)
+	@# Both levels replace the previous hand-off together, and only once
+	@# every check has passed, so a failed run leaves the last one whole.
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_DIR)/hpb_part $(HANDOFF_DIR)/hpb_top $(HANDOFF_DIR)/view_comparison.txt
+	@mv $(HANDOFF_TMP)/package/hpb_part $(HANDOFF_TMP)/package/hpb_top $(HANDOFF_DIR)/
+	@cp $(HANDOFF_TMP)/sdc/sdc_check_hpb_part.txt $(HANDOFF_TMP)/sdc/sdc_check_hpb_top.txt $(HANDOFF_DIR)/
+	@echo "handoff: $(HANDOFF_DIR)/hpb_part and $(HANDOFF_DIR)/hpb_top written, run $(HANDOFF_RUN)"
+
+# ================================================================== failure tests
+
+# The SDC check must fail on a hand-off SDC of the partition whose slow
+# clk_core arrival is 0.2 ns off. The GDS check must fail on the top's GDS
+# without its coordinate tables and on a partition GDS without its banks
+# beside the top, and the netlist match on a partition netlist with one
+# buffer resized.
+HANDOFF_TEST = $(HANDOFF_TMP)/test
+
+test-handoff:
+	@rm -rf $(HANDOFF_TEST)
+	@mkdir -p $(HANDOFF_TEST)
+	@$(HANDOFF) commit --root $(HPB_ROOT) --out $(HANDOFF_TEST)/commit.txt
+	@$(HANDOFF) inputs $(HANDOFF_INPUTS)
+	@$(HANDOFF) measure $(call handoff_timing,hpb_part,func,$(HANDOFF_ROLES),$(HANDOFF_TEST))
+	$(call handoff_generate,hpb_part,func,$(HANDOFF_TEST),$(HANDOFF_TEST)/commit.txt,test-handoff)
+	@$(HANDOFF) move-arrival --sdc $(HANDOFF_TEST)/hpb_part_func.sdc --corner slow --clock clk_core --by 0.2 \
+	    --out $(HANDOFF_TEST)/hpb_part_func_moved.sdc
+	@if $(HANDOFF) check $(call handoff_timing,hpb_part,func,slow,$(HANDOFF_TEST)) \
+	        --generated func=$(HANDOFF_TEST)/hpb_part_func_moved.sdc --report $(HANDOFF_TEST)/sdc_check.txt \
+	        >$(HANDOFF_TEST)/check.log 2>&1; then \
+	    cat $(HANDOFF_TEST)/check.log; echo "the SDC check passed a moved arrival"; exit 1; fi
+	@cat $(HANDOFF_TEST)/sdc_check.txt
+	@grep -qE '^sdc_check hpb_part: FAIL' $(HANDOFF_TEST)/sdc_check.txt
+	@grep -qE '^slow +func +queue +in +setup .* FAIL$$' $(HANDOFF_TEST)/sdc_check.txt
+	@echo "the SDC check failed on the moved arrival, as expected"
+	@$(HANDOFF_GDS) drop-cell --gds $(handoff_gds_hpb_top) --cell $(TABLE_SRAM) --out $(HANDOFF_TEST)/no_tables.gds
+	@if $(HANDOFF_GDS) gds --gds $(HANDOFF_TEST)/no_tables.gds --top hpb_top \
+	        --netlist $(handoff_signoff_hpb_top)/layout/final.v $(addprefix --macro ,$(HANDOFF_MACROS)) \
+	        >$(HANDOFF_TEST)/gds.log 2>&1; then \
+	    cat $(HANDOFF_TEST)/gds.log; echo "the GDS check passed a GDS without its tables"; exit 1; fi
+	@cat $(HANDOFF_TEST)/gds.log
+	@grep -q 'hpb_top holds 0 instances of $(TABLE_SRAM), the netlist 4' $(HANDOFF_TEST)/gds.log
+	@echo "the GDS check failed on the GDS without its tables, as expected"
+	@$(HANDOFF_GDS) drop-cell --gds $(handoff_gds_hpb_part) --cell $(BANK_SRAM) --out $(HANDOFF_TEST)/no_banks.gds
+	@if $(HANDOFF_GDS) gds --gds $(handoff_gds_hpb_top) --top hpb_top --same-as hpb_part=$(HANDOFF_TEST)/no_banks.gds \
+	        --netlist $(handoff_signoff_hpb_top)/layout/final.v $(addprefix --macro ,$(HANDOFF_MACROS)) \
+	        >$(HANDOFF_TEST)/gds_banks.log 2>&1; then \
+	    cat $(HANDOFF_TEST)/gds_banks.log; echo "the GDS check passed a partition GDS without its banks"; exit 1; fi
+	@cat $(HANDOFF_TEST)/gds_banks.log
+	@grep -q 'instances of $(BANK_SRAM): merged 4, own 0' $(HANDOFF_TEST)/gds_banks.log
+	@echo "the GDS check failed on the partition GDS without its banks, as expected"
+	@sed '0,/^ sg13g2_buf_1 /s// sg13g2_buf_2 /' $(handoff_signoff_hpb_part)/layout/final.v >$(HANDOFF_TEST)/resized.v
+	@: >$(HANDOFF_TEST)/no_physical_cells.txt
+	@if $(HANDOFF) match --top hpb_part --signoff $(handoff_signoff_hpb_part)/layout/final.v \
+	        --netlist $(HANDOFF_TEST)/resized.v --physical $(HANDOFF_TEST)/no_physical_cells.txt \
+	        >$(HANDOFF_TEST)/match.log 2>&1; then \
+	    cat $(HANDOFF_TEST)/match.log; echo "the netlist match passed a resized buffer"; exit 1; fi
+	@cat $(HANDOFF_TEST)/match.log
+	@grep -q 'differ in 2 instances' $(HANDOFF_TEST)/match.log
+	@echo "the netlist match failed on the resized buffer, as expected"
+
+# ================================================================== view comparison
+
+# The Liberty views of the hand-off, each as one cell, against the flat
+# netlists at slow and fast, under the hand-off SDC.
+VIEW_ROLES = slow fast
+
+compare-views:
+	@mkdir -p $(HANDOFF_TMP)/views
+	@$(PYTHON) $(HPB_ROOT)/scripts/compare_views.py --handoff $(HANDOFF_DIR) --top hpb_top --part hpb_part \
+	    --top-netlist $(handoff_signoff_hpb_top)/layout/final.v --part-netlist $(handoff_signoff_hpb_part)/layout/final.v \
+	    --instances "$(FLAT_INSTANCES)" --roles $(VIEW_ROLES) \
+	    $(foreach role,$(VIEW_ROLES),--corner $(role)=$(HANDOFF_CORNER_$(role)) \
+	        --stdcell $(role)=$(call handoff_stdcell,$(role)) \
+	        --flat-liberty $(role)="$(FLAT_LIBERTY_$(role))" \
+	        --part-liberty $(role)="$(call handoff_liberty_hpb_part,$(role))" \
+	        --top-spef $(role)=$(call handoff_spef,hpb_top,$(role)) --part-spef $(role)=$(call handoff_spef,hpb_part,$(role))) \
+	    --top-groups func="$(handoff_groups_hpb_top)" --top-groups shift="scan {scan_in* scan_out*}" \
+	    --part-groups func="$(handoff_groups_hpb_part)" \
+	    --work $(HANDOFF_TMP)/views --out $(HANDOFF_DIR)/view_comparison.txt
