@@ -27,30 +27,30 @@ A sender never lowers valid without a transfer, except in reset.
 
 The ports of ``hpb_top`` are listed in the table below.
 
-=================  =====  ========  ==========================================
-Port               Dir    Clock     Description
-=================  =====  ========  ==========================================
-``clk_core``       in     .         Core clock, 118 MHz (8.47 ns)
-``rst_core_n``     in     async     Core reset, active low
-``clk_rd``         in     .         Readout clock, 100 MHz (10.0 ns)
-``rst_rd_n``       in     async     Readout reset, active low
-``ev0_valid``      in     clk_core  Lane 0 word valid
-``ev0_ready``      out    clk_core  Lanes 0 and 1 ready (same value)
-``ev0_data[63:0]`` in     clk_core  Lane 0 word
-``ev1_valid``      in     clk_core  Lane 1 word valid
-``ev1_ready``      out    clk_core  Lanes 0 and 1 ready (same value)
-``ev1_data[63:0]`` in     clk_core  Lane 1 word
-``ro_valid``       out    clk_rd    Readout beat valid
-``ro_ready``       in     clk_rd    Readout beat accepted by the DMA
-``ro_data[63:0]``  out    clk_rd    Readout beat
-``ro_last``        out    clk_rd    Last beat of a tile or trailer
-``scan_en``        in     .         Scan shift enable
-``test_mode``      in     .         Test mode: resets and clock gates bypassed
-``scan_in[11:0]``  in     .         Scan chain inputs
-``scan_out[11:0]`` out    .         Scan chain outputs
-=================  =====  ========  ==========================================
+===================  =====  ========  ==========================================
+Port                 Dir    Clock     Description
+===================  =====  ========  ==========================================
+``clk_core``         in     .         Core clock, 118 MHz (8.47 ns)
+``rst_core_n``       in     async     Core reset, active low
+``clk_rd``           in     .         Readout clock, 100 MHz (10.0 ns)
+``rst_rd_n``         in     async     Readout reset, active low
+``ev0_valid``        in     clk_core  Lane 0 word valid
+``ev0_ready``        out    clk_core  Lanes 0 and 1 ready (same value)
+``ev0_data[63:0]``   in     clk_core  Lane 0 word
+``ev1_valid``        in     clk_core  Lane 1 word valid
+``ev1_ready``        out    clk_core  Lanes 0 and 1 ready (same value)
+``ev1_data[63:0]``   in     clk_core  Lane 1 word
+``ro_valid``         out    clk_rd    Readout beat valid
+``ro_ready``         in     clk_rd    Readout beat accepted by the DMA
+``ro_data[63:0]``    out    clk_rd    Readout beat
+``ro_last``          out    clk_rd    Last beat of a tile or trailer
+``scan_en``          in     .         Scan shift enable
+``test_mode``        in     .         Test mode: resets and clock gates bypassed
+``scan_in[11:0]``    in     .         Scan chain inputs
+``scan_out[11:0]``   out    .         Scan chain outputs
+===================  =====  ========  ==========================================
 
-``ev0_ready`` and ``ev1_ready`` are driven by one register and are always
+``ev0_ready`` and  ``ev1_ready`` are driven by one register and are always
 equal. A lane may be valid alone. No output depends combinationally on an
 input.
 

@@ -163,7 +163,8 @@ The path from E1 to E2 is the tightest in the design. The read takes
 6.62 ns of the 8.47 ns period at the slow corner and leaves about 0.9 ns.
 The capture register must sit at the
 output pins, and the SRAM clock, which passes a clock gate, must not arrive
-later than the clock of the capture register.
+later than the clock of the capture register at any corner. Each pair's
+gate is therefore clocked from the ungated tree ahead of the registers.
 
 2.5 Frames and drain
 --------------------
@@ -248,8 +249,12 @@ Sum                                    4.60 ns  4.83 ns
 Reserve to the 5.1 ns limit            0.50 ns  0.27 ns
 =====================================  =======  =======
 
-The top's own sinks are balanced to the partitions' sinks. Clock trees use
-only buffers and inverters of drive 4 and above. The trunk runs from the
+The top's own registers are balanced to the partition registers on the
+partition's data ports, which are the registers that the top exchanges data
+with. The partition's timing views give the mean arrival at those registers
+as the clock tree path of their ``clk_core`` pin, and the top's tree builder
+balances to that figure. Clock trees use only buffers and inverters of drive
+4 and above. The trunk runs from the
 south edge to the middle of the die, where the four partition clock pins
 lie close together.
 
@@ -321,8 +326,12 @@ partition has 2 of each.
 8.1 Top level
 -------------
 
-The external budgets of the top are given in the table below. Delays count
-from the clock at the block pin, and every minimum is 0.
+The external budgets of the top are given in the table below. Every
+minimum is 0. Delays count from the mean clock arrival over the top's own
+registers at the corner being timed, not from the clock at the block pin,
+because the block's insertion delay (about 2.5 ns at slow) is more than a
+quarter of the period. The integration notes give the measured arrival at each corner
+and what the chip must present.
 
 =================================  ===========  =========  =========  ==========
 Ports                              Clock        Input      Output     Edge

@@ -54,3 +54,8 @@ T14,hpb_top,table output buffers,200625a,0.318,0.000,0.045,0,0,,"5_6_sram: 97 ta
 S5,hpb_top,sign-off (full),200625a,0.326,,0.045,0,0,502206,"SIGNOFF PASS, 30 checks passed, levels on S3: setup +0.3257 ns (slow), hold +0.0447 ns (fast), 0 DRC, LVS clean, IR 0.086% (VDD), 149.88 mW at typical (SRAMs 99.16 mW), lines 99.40%, branches 95.74%, mutants 93.3% and 75% control, 80,276 cells over all levels; own checks on S3 and S5: flat setup +0.043 ns, flat hold -0.166 ns on lane inputs only, insertion 3.334 ns max, IR sum 0.279% (VSS), hold share 1.00% at each level, TopMetal2 clean, 0 unapproved, all chains shift"
 C3,both,test (CI),6870787,,,,,,,"clean-checkout CI run, empty HOME, 8 min 57 s: every step passed"
 SO1,both,make signoff,6870787,,,,,,,"make signoff on the working build, every flow stage up to date (none reran): signoff PASS at hpb_part (29 checks, record among them) and hpb_top (31 checks, record among them); every own check passes but flat timing, whose hold fails only on the event-lane input paths; the target ends with 'failed: flat-timing'"
+R17,hpb_part,bank clocks (5_6_clock and 5_7_eco),39df0a1,0.059,0.000,0.061,0,0,,"pair 0's gate fed from clk_core_regs through a buf_16 beside its driver, then setup repair with buffering: banks lead their capture registers by 0.265 and 0.273 ns (pair 0), 0.150 and 0.224 ns (pair 1) at slow, from -0.055 and -0.046 ns; tying the gate to the register root net instead moved every register 0.15 ns later (setup -0.086 ns), and the buffer without repair left the gate's enable at -0.167 ns"
+S6,hpb_part,sign-off (full),39df0a1,0.084,,0.061,0,0,286124,"SIGNOFF PASS, 30 checks, die_area_um2 goal among them; also with --release (empty pending list); power 22.30 mW; bank clock own check: lead 0.033 ns or more at slow, typical and fast"
+V2,hpb_part,views,39df0a1,,,,,,,"clock tree path of the views = port registers (86): slow mean 1.218 ns, earliest 1.076 (was the longest path, 1.779 ns); typ 0.799, fast 0.567; LEF pins carry gate and diffusion areas, every input has a diode (58 of 58)"
+T15,hpb_top,rebuilt on V2,39df0a1,0.224,0.000,0.056,0,0,499174,"tree builder inserted 13 delay buffers (was 25); top sinks 2.32 to 2.83 ns, partition pins 1.11 to 1.13 ns at slow (flow, extracted); three repair rounds and table output buffers as before"
+S7,hpb_top,sign-off (full),39df0a1,0.224,,0.056,0,0,501487,"SIGNOFF PASS, 31 checks incl. levels on S6 and the die_area_um2 goal; mean clk_core arrival 2.455 ns slow, 1.571 typ, 1.084 fast (clk_rd 0.620, 0.393, 0.265); power 149.45 mW (SRAMs 99.07 mW); IR 0.107%; own checks on S6 and S7: flat timing passes at slow and fast in both modes (setup +0.084 ns, hold +0.060 ns), insertion 1.839 to 3.150 ns, IR sum 0.304% (VSS), hold share 1.00% and 1.01%, bank clocks pass, TopMetal2 clean, 0 unapproved, all chains shift, 0 unknowns; the kit's stricter antenna deck on the top GDS: 8 gates on 4 nets inside the partition at ratios 200.1 to 217.7, none on the top's own nets"
