@@ -7,8 +7,11 @@
 Larvikite-HPB design review
 ===========================
 
-Every fault shown in the reviews of the plan and of the RTL is listed below with its
-failing case, severity, fix and the test or run that covers it.
+Every fault shown in the reviews of the plan, of the RTL and of the layout
+is listed below with its failing case, severity, fix and the test or run
+that covers it. The testbench runs named below are run by the sign-off
+``bench`` check at both levels, which passes in run SO3, and the model's
+unit tests and directed case by ``make test``.
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +71,8 @@ failing case, severity, fix and the test or run that covers it.
        mid-tile with ``ro_ready`` high and low, both together from a random
        state, and across the cycles of FIFO transfers, each followed by an
        access in the first cycle after the release. The flush no longer
-       resets any flop from the other domain (see DR-9). Clock-domain
-       crossing check at both levels (planned, with the first full
-       sign-off).
+       resets any flop from the other domain (see DR-9). The sign-off
+       crossing check passes at both levels in run SO3.
    * - DR-4
      - medium
      - Frame counts were lost when frame ends queued behind a drain. Frame N
@@ -95,7 +97,9 @@ failing case, severity, fix and the test or run that covers it.
        and 823.68 x 1,512 um once each unit got its own placement region
        (a 17 um wider column); 51.8% placed utilization from the project's
        floorplan check (flows of commits 44701ea and 6baed0e). The outline
-       is frozen at RTL freeze (planned).
+       is frozen (specification, section 9.3), and the locked goal on the
+       die area passes at both levels in run SO3, with 50.5% placed
+       utilization from the floorplan check in the same run.
    * - DR-6
      - medium
      - The spine could not hold the geometry SRAMs south of the south
@@ -109,7 +113,9 @@ failing case, severity, fix and the test or run that covers it.
      - Floorplan check of the placed top (pin sides, macro orientation,
        channels: 39 items pass). Placed timing at slow with ideal clocks
        (flow of commit 75420ec): geometry to dispatch +3.88 ns, merger to
-       beat slice +4.63 ns, beat slice to FIFO +2.63 ns.
+       beat slice +4.63 ns, beat slice to FIFO +2.63 ns. The floorplan
+       check runs in ``make test``, and the routed top meets timing at
+       sign-off in run SO3.
    * - DR-7
      - high
      - A tile used to end on its last data beat, and every data beat uses
@@ -168,3 +174,29 @@ failing case, severity, fix and the test or run that covers it.
        found. ``make test-reset-phase`` shows the testbench failing on a
        FIFO whose read side skips its pointer clear. Resets of both
        domains that overlap are not placed. Testbench reset runs.
+   * - DR-10
+     - high
+     - The top's tree balanced its registers to the longest clock path in
+       the partition's timing view (1.779 ns at slow), not to the
+       partition registers it exchanges data with (about 1.2 ns). The
+       top's registers came 0.75 ns after the partitions' port registers,
+       and flat timing, whose lane budgets count from the mean arrival
+       over every register, missed hold at the lane inputs by 0.166 ns.
+       The specification also counted the port budgets from the block pin,
+       while the constraints count them from the mean register arrival.
+     - The partition's views give the mean arrival at its port registers
+       as their clock tree path, and the top balances to it. The
+       specification (sections 4.1 and 8.1) and the integration notes
+       state the reference of the port budgets and the measured arrivals.
+     - Own check ``make flat-timing`` at slow and fast in both modes, and
+       the insertion-delay check, in run SO3.
+   * - DR-11
+     - medium
+     - Pair 0's clock gate found no early enough tree net at the tree
+       stage, so both of its banks were clocked 0.046 to 0.080 ns after
+       their earliest read-data capture register at every corner, against
+       the specification (section 2.4).
+     - A stage on the routed partition feeds that gate from the ungated
+       tree through a buffer and repairs the gate's enable path.
+     - Own check ``make bank-clock`` at slow, typical and fast, in run
+       SO3, and its failure test on a late bank clock.

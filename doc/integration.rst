@@ -7,47 +7,71 @@
 Larvikite-HPB integration notes
 =================================
 
+``hpb_top`` is delivered as a hard macro. The figures below come from run
+SO3 (``make signoff`` from a clean checkout of commit 646ddf8), whose
+sign-off runs of both levels pass with the release bars. Each table names the
+part of that run that measured it.
+
 1. Block
 ========
 
-``hpb_top`` is a hard macro of 2,097.36 x 3,073.50 um, taller than wide;
-the outline is fixed from RTL freeze on (specification, section 9.3). The event lanes and
-``clk_core`` enter on the south edge, and the readout stream and ``clk_rd``
-leave on the north edge. Its supply pins are TopMetal2 straps, and its
-signals use Metal1 to Metal5. The ports and their
+The block is 2,097.36 x 3,073.50 um in R0, taller than wide, and its outline
+is fixed from RTL freeze on (specification, section 9.3). The event lanes,
+``clk_core`` and the core-side controls enter on the south edge, and the
+readout stream and ``clk_rd`` use the north edge. The ports and their
 protocol are defined in the Larvikite-HPB interface definition, sections 2
 to 6.
 
-2. Hand-off views
-=================
+1.1 Pins
+--------
 
-The views delivered for each level are listed in the table below, with
-the file that ``make signoff`` builds for each under ``build/``. The
-partition views are needed only to re-time or re-verify the top flat.
+The signal pins are given in the table below, from the block's LEF
+abstract. Every signal pin is a Metal2 shape on the die edge, and x is the
+range of pin centres from the west edge.
 
-==========================  ======================================  ======================================
-View                        hpb_top                                 hpb_part
-==========================  ======================================  ======================================
-GDS                         ``hpb_top/6_final.gds``, with the       ``hpb_part/6_final.gds``
-                            partitions and SRAMs merged in
-LEF abstract                ``hpb_top/views/hpb_top.lef``           ``hpb_part/views/hpb_part.lef``
-Liberty timing model        ``hpb_top/views/hpb_top_CORNER.lib``    ``hpb_part/views/hpb_part_CORNER.lib``
-Gate-level netlist          ``hpb_top/6_final.v``                   ``hpb_part/6_final.v``
-SPEF                        ``hpb_top/6_final_CORNER.spef``         ``hpb_part/6_final_CORNER.spef``
-SDC                         ``flow/constraints/hpb_top.sdc``        ``flow/constraints/hpb_part.sdc``
-Approved-cell report        ``make count-final``                    ``make count-final``
-==========================  ======================================  ======================================
+====================  =====  =========  ======  ===============
+Pins                  Count  Direction  Edge    x (um)
+====================  =====  =========  ======  ===============
+``ev0_valid``,        66     in / out   south   943.7 to 1037.3
+``ev0_ready``,
+``ev0_data[63:0]``
+``ev1_valid``,        66     in / out   south   1058.9 to 1152.5
+``ev1_ready``,
+``ev1_data[63:0]``
+``clk_core``          1      in         south   1048.8
+``rst_core_n``        1      in         south   1047.4
+``scan_en``,          2      in         south   845.8, 851.5
+``test_mode``
+``ro_valid``,         67     in / out   north   999.8 to 1097.8
+``ro_ready``,
+``ro_last``,
+``ro_data[63:0]``
+``clk_rd``            1      in         north   1048.8
+``rst_rd_n``          1      in         north   1096.3
+``scan_in[11:0]``,    24     in / out   both    829.9 to 1267.7
+``scan_out[11:0]``
+====================  =====  =========  ======  ===============
 
-CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) or ``fast``
-(1.32 V, -40 C). Each Liberty view is written in a session that holds its
-own corner alone, from the final database with the clocks propagated
-through the built trees and the extracted parasitics of that corner (the
-kit's nominal extraction, its capacitance taken 1.12 times at slow and
-0.88 times at fast). The SDC holds both modes, chosen by ``SIGNOFF_MODE``
-(``func`` or ``shift``).
+1.2 Supplies
+------------
 
-3. Clocks and resets
-====================
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps across the whole block,
+and the block's signals use Metal1 to Metal5 only. The chip grid must
+connect to every strap, and must keep 5 um from any TopMetal2 line of the
+block that is wider than 5 um where they run side by side for more than
+50 um. Each level may use 1.5% of the supply in static drop, so the block
+uses at most 3% from its TopMetal2 pins to any cell. The measured drops are
+given in the table below (sign-off ``ir``, static, at typical activity).
+
+=========  ================  ================  ==========
+Rail       Partition         Top               Sum
+=========  ================  ================  ==========
+``VDD``    0.186%            0.107%            0.293%
+``VSS``    0.207%            0.098%            0.304%
+=========  ================  ================  ==========
+
+2. Clocks
+=========
 
 The clocks and resets that the chip supplies are given in the table below.
 
@@ -63,31 +87,94 @@ Pin               Edge        Requirement
                               clocks running
 ================  ==========  =========================================================
 
-The block synchronizes each reset into both of its clock domains itself, so
-the chip may drive either reset from any domain. ``test_mode`` bypasses the
-reset synchronizers, and ``scan_en`` opens every clock gate.
+2.1 Latency inside the block
+----------------------------
 
-3.1 Insertion delay
--------------------
+The mean clock arrival over the block's registers is given in the table
+below for each corner, counted from the clock pin with an ``sg13g2_buf_4``
+driving it (sign-off ``timing``, the figure ``clock_arrival``). The port
+budgets of section 3 count from this arrival. The registers on the lane
+and readout ports lie within 0.1 ns of it. The Liberty views carry, as the
+clock tree path of each clock pin, the mean arrival at the port registers
+(maximum) and the earliest one (minimum), taken without a driving cell.
 
-``clk_core`` reaches every flop and every SRAM clock pin of the block within
-5.1 ns of the ``clk_core`` pin at the slow corner, through both levels. The
-chip balances the ``clk_core`` sinks of its neighbours to the same 5.1 ns.
-The figure is measured in a flat timing run of both levels.
+==============  ========  ========  ========  ===========================
+Clock           slow      typical   fast      Liberty, slow (max / min)
+==============  ========  ========  ========  ===========================
+``clk_core``    2.455 ns  1.571 ns  1.084 ns  2.346 / 2.093 ns
+``clk_rd``      0.620 ns  0.393 ns  0.265 ns  0.502 / 0.448 ns
+==============  ========  ========  ========  ===========================
 
-4. Port timing
+``clk_core`` reaches every flop and SRAM clock pin of the block between
+1.839 and 3.150 ns after the pin at the slow corner, within the 5.1 ns cap,
+through both levels (own check ``make insertion-delay``, flat).
+
+2.2 Balancing the neighbours
+----------------------------
+
+The chip must clock the neighbours' registers that exchange data with the
+block at the block's port-register arrival, that is, at the arrival of
+``clk_core`` at the block pin plus the figure of section 2.1 (2.455 ns at
+slow), and likewise for ``clk_rd``. A tree builder that reads the Liberty's
+clock tree path does this. Where the chip balances its neighbours' own sinks
+to the full 5.1 ns insertion figure, the block's ``clk_core`` pin must be
+driven about 2.65 ns at slow after the neighbours' clock pins. A chip tree
+that clocks the block pin together with the neighbours' pins leaves the
+block's registers 2.6 ns early, and the port budgets do not then hold.
+
+3. Port timing
 ==============
 
-The block meets the external budgets of the Larvikite-HPB specification,
-section 8.1, at every corner. The chip must present its inputs and take the
-outputs within the same budgets, measured from the clock at the block pin.
-No output depends combinationally on an input.
+The chip must present the inputs and take the outputs within the budgets
+of the table below, each counted from the block's mean register arrival of
+section 2.1 at the corner being timed. Every minimum is 0. In scan shift
+every port has 25% of the shift period. No output depends combinationally
+on an input.
 
-5. Reset and start-up
+=====================  =========  ============  =============
+Ports                  Clock      Input delay   Output delay
+=====================  =========  ============  =============
+``ev0_*``, ``ev1_*``   clk_core   3.4 ns        3.4 ns
+``ro_*``               clk_rd     4.5 ns        4.5 ns
+``scan_*``             own chain  25%           25%
+=====================  =========  ============  =============
+
+The hand-off SDC of each mode states these budgets with the arrivals of
+section 2.1 as numbers, chosen by the variable ``hpb_corner``. It agrees
+with the project's SDC in ``flow/constraints/`` to within 5 ps on the
+worst slack of every port group at every corner and mode, which the
+hand-off target checks.
+
+3.1 Liberty views against flat timing
+-------------------------------------
+
+The Liberty views were timed as single cells under the hand-off SDC and
+compared with the flat netlists of both levels (``make compare-views``).
+The worst slacks per port group are given in the table below. The views
+are optimistic at the inputs by up to 0.215 ns at slow, because the
+internal clock path is characterised without the 5% derate, so the chip
+should hold that margin at the lane and readout inputs or time the block
+flat.
+
+=====================  =======  ===========  ===========  ==========
+Ports, check           Corner   View (ns)    Flat (ns)    Difference
+=====================  =======  ===========  ===========  ==========
+Lanes in, setup        slow     1.000        0.785        +0.215
+Lanes in, hold         slow     0.443        0.246        +0.197
+Lanes in, hold         fast     0.122        0.058        +0.064
+Readout in, setup      slow     1.141        0.976        +0.165
+Readout out, hold      slow     0.394        0.411        -0.016
+Scan in, hold (shift)  slow     0.771        0.327        +0.444
+=====================  =======  ===========  ===========  ==========
+
+4. Reset and start-up
 =====================
 
-After power-up, and after every ``rst_core_n``, the host follows the
-sequence below.
+The block synchronizes each reset into both of its clock domains itself,
+so the chip may drive either reset from any domain. ``test_mode`` bypasses
+the reset synchronizers, and ``scan_en`` opens every clock gate. After
+power-up, and after every ``rst_core_n``, the host follows the sequence
+below.
 
 1. Assert both resets together for at least 40 ns with both clocks running,
    then release them. ``rst_core_n`` may also be pulsed alone.
@@ -99,30 +186,106 @@ sequence below.
    the TOF scale and the slab window.
 5. Send the first frame start.
 
-A ``rst_core_n`` loses the open frame and any frame still pending. When
-it comes alone and a record is open on ``ro_*``, the DMA then receives an
-abort beat that ends the record. A ``rst_rd_n`` alone keeps the settings,
-the coordinate table and the binning. The record that was being written into the readout FIFO is
-dropped and counted in the next trailer, and readout resumes at the next
-record's header. The DMA must discard every record that ends early or whose
-status beat has its aborted bit set.
+A ``rst_core_n`` loses the open frame and any frame still pending. When it
+comes alone and a record is open on ``ro_*``, the DMA receives up to two
+further beats that were written before the reset and then an abort beat
+that ends the record. A ``rst_rd_n`` alone keeps the settings, the
+coordinate table and the binning. The record that was being written into
+the readout FIFO is dropped and counted in the next trailer, and readout
+resumes at the next record's header. The DMA must discard every record
+that ends early or whose status beat has its aborted bit set.
 
-6. Scan
+5. Scan
 =======
 
-The block has 12 scan chains with muxed scan flops, listed in the
-Larvikite-HPB specification, section 7. Chains 0 to 10 shift on
-``clk_core`` and chain 11 on ``clk_rd``, at 25 MHz. In shift both
-``scan_en`` and ``test_mode`` are held high, and in functional operation
-both are held low. The scan inputs and outputs have 25% of the shift period
-outside the block. Chain lengths are given in the scan report of the
-hand-off netlist.
+The block has 12 scan chains with muxed scan flops. In shift both
+``scan_en`` and ``test_mode`` are held high at 25 MHz, and in functional
+operation both are held low. The chains of the final netlist are given in
+the table below (own check ``make scan-shift-final``, which shifts a
+pattern through every chain in a simulation of the final netlists).
 
-7. Power
+=========  ============  ===========  ==============
+Chains     Clock         Level        Length (flops)
+=========  ============  ===========  ==============
+0 to 7     ``clk_core``  partitions   838 each
+8, 9       ``clk_core``  top          1,381 each
+10         ``clk_core``  top          1,380
+11         ``clk_rd``    top          96
+=========  ============  ===========  ==============
+
+Chains 0 and 1 belong to ``u_part0``, 2 and 3 to ``u_part1``, 4 and 5 to
+``u_part2`` and 6 and 7 to ``u_part3``.
+
+6. Power
 ========
 
-The supply pins are horizontal TopMetal2 straps across the whole block. The
-block uses 1.5% of supply drop inside each level, so 3% in all from its
-TopMetal2 pins to any cell. The chip grid must connect to every TopMetal2
-strap and keep 5 um from any TopMetal2 line of the block that is wider than
-5 um where they run side by side for more than 50 um.
+At the sustained workload of the testbench (1.94 events per cycle) and
+the typical corner, the block takes 149.45 mW, of which the SRAMs take
+99.07 mW and the clock trees 21.77 mW (sign-off ``power`` of the top, with
+each partition counted at its own run's 22.30 mW). Leakage is under
+0.01 mW at typical.
+
+7. Antennas
+===========
+
+Both LEF abstracts give each signal pin the gate area (``ANTENNAGATEAREA``)
+and diffusion area (``ANTENNADIFFAREA``) of the cells its net reaches
+inside the block, summed from the kit's cell LEF. The chip's antenna check
+of nets into the block can therefore count the block's gates. Every input
+of the partition carries an ``sg13g2_antennanp`` diode beside its pin, and
+6 of the top's 149 inputs carry one. At each level the flow's
+``check_antennas`` and sign-off's ``antenna`` check pass. A stricter copy
+of the kit's antenna deck, in which a diode protects a gate only on a layer
+that already joins them, was run on the top's final GDS. It reports eight
+gates on four nets inside the partition, at cumulative ratios of 200.1 to
+217.7 against the limit of 200, and none on the top's own nets.
+
+8. Views
+========
+
+The views delivered for each level are listed in the table below. ``make
+signoff`` builds them into ``build/handoff/hpb_top/`` and
+``build/handoff/hpb_part/``, each with a ``MANIFEST.csv`` that gives every
+file's size, SHA-256, commit and run. The partition views are needed only
+to re-time or re-verify the block flat.
+
+==========================  ======================================================
+View                        How it is made
+==========================  ======================================================
+GDS                         The final layout of each level, fill included. The
+                            top's holds the partitions and SRAMs merged, and
+                            its copy of the partition matches the partition's
+                            own GDS.
+LEF abstract                ``write_abstract_lef`` on the final database, with
+                            antenna areas added to the pins (section 7).
+Liberty, slow, typ, fast    ``write_timing_model`` on the final database in a
+                            session holding one corner, with the clocks
+                            propagated and that corner's extracted parasitics.
+                            The clock tree path gives the port-register
+                            arrival (section 2.1).
+Netlists                    From the final database: logical (without fill and
+                            antenna cells), physical (every cell), and physical
+                            with supply pins for LVS. The logical netlist
+                            matches sign-off's instance for instance.
+SPEF, slow, typ, fast       Sign-off's extraction, with the capacitance taken
+                            1.12 times at slow and 0.88 times at fast.
+SDC, func and shift         Generated from ``flow/constraints/`` with the clock
+                            reference as numbers (section 3).
+Approved-cell report        Every master with its count at each level and over
+                            all levels, the rule that derives the approved list
+                            from the installed kit's Liberty, and the count
+                            outside it (0).
+==========================  ======================================================
+
+CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) or ``fast``
+(1.32 V, -40 C). The SRAMs' fast views are at -55 C, the kit's nearest.
+
+9. Not analysed
+===============
+
+No dynamic IR drop, electromigration or crosstalk analysis was run. Flat
+timing across both levels and the comparison of section 3.1 cover the slow
+and fast corners only, while each level's own sign-off also covers
+typical. Power was computed at typical only, from an activity without
+cell delays. The kit's stricter antenna deck and the power-pin netlist were
+not checked against the chip's own decks.

@@ -59,3 +59,8 @@ S6,hpb_part,sign-off (full),39df0a1,0.084,,0.061,0,0,286124,"SIGNOFF PASS, 30 ch
 V2,hpb_part,views,39df0a1,,,,,,,"clock tree path of the views = port registers (86): slow mean 1.218 ns, earliest 1.076 (was the longest path, 1.779 ns); typ 0.799, fast 0.567; LEF pins carry gate and diffusion areas, every input has a diode (58 of 58)"
 T15,hpb_top,rebuilt on V2,39df0a1,0.224,0.000,0.056,0,0,499174,"tree builder inserted 13 delay buffers (was 25); top sinks 2.32 to 2.83 ns, partition pins 1.11 to 1.13 ns at slow (flow, extracted); three repair rounds and table output buffers as before"
 S7,hpb_top,sign-off (full),39df0a1,0.224,,0.056,0,0,501487,"SIGNOFF PASS, 31 checks incl. levels on S6 and the die_area_um2 goal; mean clk_core arrival 2.455 ns slow, 1.571 typ, 1.084 fast (clk_rd 0.620, 0.393, 0.265); power 149.45 mW (SRAMs 99.07 mW); IR 0.107%; own checks on S6 and S7: flat timing passes at slow and fast in both modes (setup +0.084 ns, hold +0.060 ns), insertion 1.839 to 3.150 ns, IR sum 0.304% (VSS), hold share 1.00% and 1.01%, bank clocks pass, TopMetal2 clean, 0 unapproved, all chains shift, 0 unknowns; the kit's stricter antenna deck on the top GDS: 8 gates on 4 nets inside the partition at ratios 200.1 to 217.7, none on the top's own nets"
+C4,both,test (CI),204eefb,,,,,,,"clean-checkout CI run, empty HOME, 9 min 53 s: every step passed, reset-phase testbench and its failure test among them"
+SO2,both,make signoff (clean checkout),39df0a1,0.084,,0.056,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 7 cores: every step passed in 150 min 51 s; SIGNOFF PASS at hpb_part (30 checks) and hpb_top (31); every own check passes (flat timing, insertion delay, hold share, floorplan, bank clocks, IR sum, TopMetal2 spacing, scan shift, four-state reset, approved cells); final netlists and DEF equal to those of S6 and S7"
+S8,hpb_part,sign-off (record),39df0a1,0.084,,0.061,0,0,286124,"signoff run --record on the SO2 build: SIGNOFF PASS, runs/signoff.csv written"
+S9,hpb_top,sign-off (record),39df0a1,0.224,,0.056,0,0,501487,"signoff run --record on the SO2 build: SIGNOFF PASS, runs/signoff.csv written"
+SO3,both,make signoff (release 1.0),646ddf8,0.084,,0.056,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 6 cores: every step passed in 131 min 9 s; signoff run --release: SIGNOFF PASS at hpb_part (30 checks) and hpb_top (31), nothing pending; every own check passes with the figures of SO2; make handoff: GDS, netlist, SDC (within 5 ps) and approved-cell checks pass, 0 of 273,127 standard-cell instances outside the list; make compare-views: views up to 0.215 ns optimistic at the lane inputs (slow)"

@@ -1,28 +1,28 @@
 name,figure,value
 hpb_part,bench_events_per_cycle,1.9393
-hpb_part,cell_area_um2,286069
+hpb_part,cell_area_um2,286124
 hpb_part,core_area_um2,1.21714e+06
 hpb_part,die_area_um2,1.2454e+06
 hpb_part,excepted_endpoints,0
 hpb_part,exceptions,4
-hpb_part,hold_slack_ns,0.061149
+hpb_part,hold_slack_ns,0.060687
 hpb_part,period_ns,8.47
-hpb_part,power_mw,22.3269
-hpb_part,setup_slack_ns,0.041918
+hpb_part,power_mw,22.3049
+hpb_part,setup_slack_ns,0.083967
 hpb_part,synth_cells,15383
 hpb_part,timed_endpoints,7786
-hpb_part,wire_length_um,1.01513e+06
+hpb_part,wire_length_um,1.01407e+06
 hpb_top,bench_events_per_cycle,1.9393
-hpb_top,cell_area_um2,502206
+hpb_top,cell_area_um2,501487
 hpb_top,core_area_um2,6.44474e+06
 hpb_top,die_area_um2,6.44624e+06
 hpb_top,excepted_endpoints,1836
 hpb_top,exceptions,10
-hpb_top,hold_slack_ns,0.044744
+hpb_top,hold_slack_ns,0.056091
 hpb_top,max_delays_ns,8.47
 hpb_top,period_ns,8.47
-hpb_top,power_mw,149.881
-hpb_top,setup_slack_ns,0.325729
+hpb_top,power_mw,149.449
+hpb_top,setup_slack_ns,0.224293
 hpb_top,synth_cells,24064
 hpb_top,timed_endpoints,19388
-hpb_top,wire_length_um,1.75172e+06
+hpb_top,wire_length_um,1.74107e+06
