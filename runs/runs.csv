@@ -64,3 +64,4 @@ SO2,both,make signoff (clean checkout),39df0a1,0.084,,0.056,0,0,,"make signoff f
 S8,hpb_part,sign-off (record),39df0a1,0.084,,0.061,0,0,286124,"signoff run --record on the SO2 build: SIGNOFF PASS, runs/signoff.csv written"
 S9,hpb_top,sign-off (record),39df0a1,0.224,,0.056,0,0,501487,"signoff run --record on the SO2 build: SIGNOFF PASS, runs/signoff.csv written"
 SO3,both,make signoff (release 1.0),646ddf8,0.084,,0.056,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 6 cores: every step passed in 131 min 9 s; signoff run --release: SIGNOFF PASS at hpb_part (30 checks) and hpb_top (31), nothing pending; every own check passes with the figures of SO2; make handoff: GDS, netlist, SDC (within 5 ps) and approved-cell checks pass, 0 of 273,127 standard-cell instances outside the list; make compare-views: views up to 0.215 ns optimistic at the lane inputs (slow)"
+C5,both,test (CI),06ba017,,,,,,,"clean-checkout CI run, empty HOME, 8 min 53 s: every step passed (rc 0)"
