@@ -5,6 +5,9 @@
 #
 # sta -no_init -exit scripts/flat_timing.tcl, one corner and one mode a
 # session, with the inputs in FLAT_* variables from scripts/checks.mk.
+# FLAT_CHECK is slack, insertion or load. Load returns once the netlists,
+# parasitics and constraints are read and the annotation is judged, for a
+# session that sources this script.
 
 sta::set_thread_count 3
 
@@ -46,6 +49,9 @@ set mode       [setting FLAT_MODE]
 set corner     [setting FLAT_CORNER]
 set role       [setting FLAT_ROLE]
 set check      [setting FLAT_CHECK]
+if {$check ni {slack insertion load}} {
+    error "flat_timing: FLAT_CHECK is '$check', not slack, insertion or load"
+}
 set top_netlist  [existing [setting FLAT_TOP_NETLIST]]
 set part_netlist [existing [setting FLAT_PART_NETLIST]]
 set top_spef     [existing [setting FLAT_TOP_SPEF]]
@@ -160,12 +166,12 @@ if {[llength $bare]} {
 
 # ================================================================== checks
 
+if {$check eq "load"} {
+    return
+}
 if {$check eq "insertion"} {
     source [file join [file dirname [info script]] insertion_delay.tcl]
     exit [expr {$insertion_misses > 0}]
-}
-if {$check ne "slack"} {
-    error "flat_timing: FLAT_CHECK is '$check', not slack or insertion"
 }
 
 # Setup and hold are both judged at every corner and mode.

@@ -37,17 +37,9 @@ set ::hpb_corner $session(corner)
 
 # ================================================================== flat netlists
 
-# flat_timing.tcl has no switch that stops after loading, so it is sourced
-# with a check name that it does not know. It then stops with its own error
-# once the netlists, parasitics and constraints are read and the annotation
-# is judged. Any other error is passed on.
 if {$session(load) eq "flat"} {
-    set ::env(FLAT_CHECK) handoff
-    set expected "flat_timing: FLAT_CHECK is 'handoff', not slack or insertion"
-    if {![catch {source [file join [file dirname [info script]] flat_timing.tcl]} message]} {
-        error "handoff_timing: flat_timing.tcl returned without reaching its check"
-    }
-    if {$message ne $expected} { error $message }
+    set ::env(FLAT_CHECK) load
+    source [file join [file dirname [info script]] flat_timing.tcl]
     sta::set_thread_count $session(threads)
 }
 
