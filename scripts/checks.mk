@@ -20,11 +20,12 @@ BANK_SRAM   = RM_IHPSG13_2P_512x32_c2_bm_bist
 
 .PHONY: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 .PHONY: own-checks test-own-checks test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing
-.PHONY: test-bank-clock
+.PHONY: test-bank-clock excerpts test-excerpts
 
 own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 
-test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock
+test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock \
+    test-excerpts
 
 # ================================================================== inputs
 
@@ -81,7 +82,7 @@ env FLAT_TOP=$(FLAT_TOP) FLAT_PART=$(FLAT_PART) FLAT_INSTANCES="$(FLAT_INSTANCES
     FLAT_MODE=$(2) FLAT_ROLE=$(1) FLAT_CORNER=$(FLAT_CORNER_$(1)) FLAT_CHECK=$(3) \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
     FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_PART_SPEF=$(FLAT_PART_SPEF_$(1)) \
-    FLAT_LIBERTY="$(FLAT_LIBERTY_$(1))" FLAT_SDC="$(4)" \
+    FLAT_LIBERTY="$(FLAT_LIBERTY_$(1))" FLAT_SDC="$(4)" FLAT_PATHS=$(basename $(5)) \
     INSERTION_CLOCK=$(INSERTION_CLOCK) INSERTION_LIMIT=$(INSERTION_LIMIT) \
     sta -no_init -exit $(HPB_ROOT)/scripts/flat_timing.tcl >$(5) 2>&1
 endef
@@ -193,6 +194,26 @@ tm2-spacing-part: $(TM2_PART_LAYOUT)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; $(call tm2_spacing,$(TM2_PART_LAYOUT),hpb_part,$(CHECK_DIR)/tm2_spacing_part.log)
 
+# ================================================================== report excerpts
+
+# The excerpts under runs/ are cut from the sign-off runs, the final flow
+# logs and the last flat timing run in CHECK_DIR. They are written to a
+# scratch folder first, so a failure leaves runs/ as it was.
+EXCERPT_DIR      ?= $(HPB_ROOT)/runs/excerpts
+EXCERPT_TMP       = $(CHECK_DIR)/excerpts
+EXCERPT_PART_LOG ?= $(HPB_ROOT)/build/hpb_part/logs/6_final.log
+EXCERPT_TOP_LOG  ?= $(HPB_ROOT)/build/hpb_top/logs/6_final.log
+EXCERPTS          = python3 $(HPB_ROOT)/scripts/report_excerpts.py
+
+excerpts:
+	@rm -rf $(EXCERPT_TMP)
+	@$(EXCERPTS) signoff --level $(FLAT_PART) --signoff $(PART_SIGNOFF) --flow-log $(EXCERPT_PART_LOG) --out $(EXCERPT_TMP)
+	@$(EXCERPTS) signoff --level $(FLAT_TOP) --signoff $(TOP_SIGNOFF) --flow-log $(EXCERPT_TOP_LOG) --out $(EXCERPT_TMP)
+	@$(EXCERPTS) flat --checks $(CHECK_DIR) --roles $(FLAT_ROLES) --modes $(FLAT_MODES) --out $(EXCERPT_TMP)
+	@mkdir -p $(EXCERPT_DIR)
+	@cp $(EXCERPT_TMP)/*.txt $(EXCERPT_DIR)/
+	@echo "excerpts: $$(ls $(EXCERPT_TMP)/*.txt | wc -l) files copied to $(EXCERPT_DIR)"
+
 # ================================================================== database exports
 
 # Netlist without physical cells, placement parasitics at the slow corner's
@@ -295,3 +316,35 @@ test-bank-clock:
 	@grep -qE 'g_pair\[1\]\.g_bank\[0\]\.u_ram/u_macro .* FAIL$$' $(CHECK_DIR)/tests/bank_clock.log || \
 	    { echo "pair 1 bank 0 did not fail"; exit 1; }
 	@echo "bank_clock failed on the late bank, as expected"
+
+# A sign-off run without the report of its worst setup figure, one whose
+# hold figure is 0.01 ns off its reports, and flat timing without the
+# report of its worst hold path must each fail, and write no excerpt.
+EXCERPT_TEST = $(CHECK_DIR)/tests/excerpts
+SPOIL_EXCERPTS = python3 $(CHECK_CASES)/spoil_excerpt_inputs.py
+
+test-excerpts:
+	@rm -rf $(EXCERPT_TEST)
+	@mkdir -p $(EXCERPT_TEST)
+	@$(SPOIL_EXCERPTS) signoff --run $(PART_SIGNOFF) --drop-worst setup --out $(EXCERPT_TEST)/no_worst
+	@if $(EXCERPTS) signoff --level $(FLAT_PART) --signoff $(EXCERPT_TEST)/no_worst --flow-log $(EXCERPT_PART_LOG) \
+	        --out $(EXCERPT_TEST)/out >$(EXCERPT_TEST)/no_worst.log 2>&1; then \
+	    cat $(EXCERPT_TEST)/no_worst.log; echo "report_excerpts passed a run without its worst setup report"; exit 1; fi
+	@cat $(EXCERPT_TEST)/no_worst.log
+	@grep -qE '^report_excerpts: .*/timing/[^/]+/[^/]+/setup\.rpt is missing$$' $(EXCERPT_TEST)/no_worst.log
+	@$(SPOIL_EXCERPTS) signoff --run $(TOP_SIGNOFF) --shift hold_slack_ns=0.01 --out $(EXCERPT_TEST)/moved_figure
+	@if $(EXCERPTS) signoff --level $(FLAT_TOP) --signoff $(EXCERPT_TEST)/moved_figure --flow-log $(EXCERPT_TOP_LOG) \
+	        --out $(EXCERPT_TEST)/out >$(EXCERPT_TEST)/moved_figure.log 2>&1; then \
+	    cat $(EXCERPT_TEST)/moved_figure.log; echo "report_excerpts passed a hold figure 0.01 ns off"; exit 1; fi
+	@cat $(EXCERPT_TEST)/moved_figure.log
+	@grep -qE '^report_excerpts: .*: hold_slack_ns is .* ns, while the worst report, .*, gives .* ns$$' \
+	    $(EXCERPT_TEST)/moved_figure.log
+	@$(SPOIL_EXCERPTS) flat --checks $(CHECK_DIR) --roles $(FLAT_ROLES) --modes $(FLAT_MODES) --drop-worst hold \
+	    --out $(EXCERPT_TEST)/flat
+	@if $(EXCERPTS) flat --checks $(EXCERPT_TEST)/flat --roles $(FLAT_ROLES) --modes $(FLAT_MODES) \
+	        --out $(EXCERPT_TEST)/out >$(EXCERPT_TEST)/flat.log 2>&1; then \
+	    cat $(EXCERPT_TEST)/flat.log; echo "report_excerpts passed flat timing without its worst hold report"; exit 1; fi
+	@cat $(EXCERPT_TEST)/flat.log
+	@grep -qE '^report_excerpts: .*/flat_[a-z]+_[a-z]+_hold\.rpt is missing$$' $(EXCERPT_TEST)/flat.log
+	@if [ -e $(EXCERPT_TEST)/out ]; then echo "report_excerpts wrote an excerpt from a bad input"; exit 1; fi
+	@echo "report_excerpts failed on all three bad inputs, as expected"

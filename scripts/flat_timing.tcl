@@ -5,9 +5,11 @@
 #
 # sta -no_init -exit scripts/flat_timing.tcl, one corner and one mode a
 # session, with the inputs in FLAT_* variables from scripts/checks.mk.
-# FLAT_CHECK is slack, insertion or load. Load returns once the netlists,
-# parasitics and constraints are read and the annotation is judged, for a
-# session that sources this script.
+# FLAT_CHECK is slack, insertion or load. Slack also writes the worst path
+# of each group to two reports, named by FLAT_PATHS with _setup.rpt and
+# _hold.rpt added. Load returns once the netlists, parasitics and
+# constraints are read and the annotation is judged, for a session that
+# sources this script.
 
 sta::set_thread_count 3
 
@@ -52,6 +54,7 @@ set check      [setting FLAT_CHECK]
 if {$check ni {slack insertion load}} {
     error "flat_timing: FLAT_CHECK is '$check', not slack, insertion or load"
 }
+set path_reports [expr {$check eq "slack" ? [setting FLAT_PATHS] : ""}]
 set top_netlist  [existing [setting FLAT_TOP_NETLIST]]
 set part_netlist [existing [setting FLAT_PART_NETLIST]]
 set top_spef     [existing [setting FLAT_TOP_SPEF]]
@@ -190,6 +193,12 @@ foreach {label side} {setup max hold min} {
     puts [format "%-6s %-6s %-6s %12.3f %14.3f %10d  %s" $label $role $mode $worst $total $failing \
         [expr {$ok ? "PASS" : "FAIL"}]]
 }
+
+# Worst paths for the excerpts
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 4 > ${path_reports}_setup.rpt
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 4 > ${path_reports}_hold.rpt
 
 # Where the failing paths start: at a block input port, whose budget is
 # counted from the mean clock arrival over every register that the session

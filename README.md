@@ -140,7 +140,8 @@ Other targets: `make place-part`, `make place-top`, `make pictures`
 (`PART_DB`, `TOP_DB`, `PICTURE_LAYERS`), `make picture-top` (`TOP_DEF`),
 `make cases` (regenerates the directed case files from the model),
 `make own-checks`, `make test-own-checks`, `make test-handoff`,
-`make test-picture-top`.
+`make test-picture-top`, `make excerpts` (rewrites `runs/excerpts/` from
+the sign-off runs and the last `make flat-timing`), `make test-excerpts`.
 
 ## Layout of the repository
 
@@ -154,4 +155,4 @@ Other targets: `make place-part`, `make place-top`, `make pictures`
 | `flow/` | ORFS configuration, constraints and the project's Tcl stages |
 | `scripts/` | Approved-cell list and count, own checks, hand-off, pictures |
 | `signoff/` | Sign-off configurations and locked limits |
-| `runs/` | Run table, run records, report excerpts (`runs/excerpts/`, from `scripts/report_excerpts.py`), layout pictures, recorded sign-off figures |
+| `runs/` | Run table, run records, report excerpts (`runs/excerpts/`: the worst setup and hold path of each level over every mode and corner, and of flat timing, from `make excerpts`), layout pictures, recorded sign-off figures |
