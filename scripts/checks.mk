@@ -20,16 +20,18 @@ BANK_SRAM   = RM_IHPSG13_2P_512x32_c2_bm_bist
 
 .PHONY: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 .PHONY: own-checks test-own-checks test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing
-.PHONY: test-bank-clock excerpts test-excerpts
+.PHONY: test-bank-clock excerpts test-excerpts antenna-margin test-antenna-margin
 
-own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
+own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock \
+    antenna-margin
 
 test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock \
-    test-excerpts
+    test-excerpts test-antenna-margin
 
 # ================================================================== inputs
 
-PART_SIGNOFF ?= $(HPB_ROOT)/build/signoff/hpb_part.full
+# The partition as delivered is the antenna repair of the release database
+PART_SIGNOFF ?= $(HPB_ROOT)/build/signoff/hpb_part_eco.full
 TOP_SIGNOFF  ?= $(HPB_ROOT)/build/signoff/hpb_top.full
 
 # Latest stage database of each level
@@ -173,8 +175,8 @@ ir-sum:
 # ================================================================== TopMetal2 spacing
 
 # The final GDS of each level, or a DEF of its latest database until then
-TM2_TOP_LAYOUT  ?= $(firstword $(wildcard $(HPB_ROOT)/build/hpb_top/6_final.gds) $(TOP_EXPORT).def)
-TM2_PART_LAYOUT ?= $(firstword $(wildcard $(HPB_ROOT)/build/hpb_part/6_final.gds) $(PART_EXPORT).def)
+TM2_TOP_LAYOUT  ?= $(firstword $(wildcard $(HPB_ROOT)/build/hpb_top_eco/6_final.gds $(HPB_ROOT)/build/hpb_top/6_final.gds) $(TOP_EXPORT).def)
+TM2_PART_LAYOUT ?= $(firstword $(wildcard $(HPB_ROOT)/build/hpb_part_eco/6_final.gds $(HPB_ROOT)/build/hpb_part/6_final.gds) $(PART_EXPORT).def)
 TM2_LEFS ?= $(CHECK_KIT)/lef/sg13g2_tech.lef $(CHECK_KIT)/lef/sg13g2_stdcell.lef \
             $(CHECK_SRAMS)/lef/$(TABLE_SRAM).lef $(CHECK_SRAMS)/lef/$(BANK_SRAM).lef \
             $(HPB_ROOT)/build/hpb_part/views/hpb_part.lef
@@ -193,6 +195,38 @@ tm2-spacing-top: $(TM2_TOP_LAYOUT)
 tm2-spacing-part: $(TM2_PART_LAYOUT)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; $(call tm2_spacing,$(TM2_PART_LAYOUT),hpb_part,$(CHECK_DIR)/tm2_spacing_part.log)
+
+# ================================================================== antenna margin
+
+# The nets of the antenna repair keep 10% below every required ratio, as
+# check_antennas computes them. The release database, before the repair,
+# must fail it.
+ANTENNA_NETS   ?= $(HPB_ROOT)/flow/hpb_part/antenna_nets.txt
+ANTENNA_MARGIN ?= 10
+ANTENNA_DB     ?= $(HPB_ROOT)/build/hpb_part_eco/6_final.odb
+
+# antenna_margin DATABASE,REPORT
+define antenna_margin
+@mkdir -p $(dir $(2))
+@env ANTENNA_DB=$(1) ANTENNA_NETS=$(ANTENNA_NETS) ANTENNA_REPORT=$(2) \
+    openroad -no_init -threads 1 -exit $(HPB_ROOT)/scripts/antenna_margin.tcl >$(basename $(2)).log 2>&1 || \
+    { tail -5 $(basename $(2)).log; exit 1; }
+endef
+
+antenna-margin:
+	$(call antenna_margin,$(ANTENNA_DB),$(CHECK_DIR)/antenna_margin.rpt)
+	@python3 $(HPB_ROOT)/scripts/antenna_margin.py --report $(CHECK_DIR)/antenna_margin.rpt \
+	    --nets $(ANTENNA_NETS) --margin $(ANTENNA_MARGIN) | tee $(CHECK_DIR)/antenna_margin.txt
+
+test-antenna-margin:
+	$(call antenna_margin,$(HPB_ROOT)/build/hpb_part/6_final.odb,$(CHECK_DIR)/tests/antenna_margin.rpt)
+	@if python3 $(HPB_ROOT)/scripts/antenna_margin.py --report $(CHECK_DIR)/tests/antenna_margin.rpt \
+	        --nets $(ANTENNA_NETS) --margin $(ANTENNA_MARGIN) >$(CHECK_DIR)/tests/antenna_margin.txt; then \
+	    cat $(CHECK_DIR)/tests/antenna_margin.txt; echo "antenna_margin passed the release database"; exit 1; fi
+	@cat $(CHECK_DIR)/tests/antenna_margin.txt
+	@grep -q 'net2746 on Metal2: 188.69 against 200.00' $(CHECK_DIR)/tests/antenna_margin.txt
+	@grep -q '_0705_ on Metal3: 199.40 against 200.00' $(CHECK_DIR)/tests/antenna_margin.txt
+	@echo "antenna_margin failed on the release database, as expected"
 
 # ================================================================== report excerpts
 

@@ -18,6 +18,11 @@ synth = "build/hpb_part/1_synth.v"
 odb   = "build/hpb_part/6_final.odb"
 gds   = "build/hpb_part/6_final.gds"
 
+# ---------------------------------------------------------------- decks
+# The kit's antenna deck, run as installed, on the final GDS
+[decks]
+own = ["$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"]
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
