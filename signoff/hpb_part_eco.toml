@@ -56,3 +56,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ---------------------------------------------------------------- repair targets
+# Exactly the four nets are routed again. Their antenna margin, 10% below
+# every ratio that check_antennas requires, is the own check
+# antenna-margin, since no sign-off figure gives the ratios.
+[[goal]]
+figure = "nets_rerouted"
+min    = 4
+max    = 4
