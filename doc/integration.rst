@@ -233,12 +233,64 @@ and diffusion area (``ANTENNADIFFAREA``) of the cells its net reaches
 inside the block, summed from the kit's cell LEF. The chip's antenna check
 of nets into the block can therefore count the block's gates. Every input
 of the partition carries an ``sg13g2_antennanp`` diode beside its pin, and
-6 of the top's 149 inputs carry one. At each level the flow's
-``check_antennas`` and sign-off's ``antenna`` check pass. A stricter copy
-of the kit's antenna deck, in which a diode protects a gate only on a layer
-that already joins them, was run on the top's final GDS. It reports eight
-gates on four nets inside the partition, at cumulative ratios of 200.1 to
-217.7 against the limit of 200, and none on the top's own nets.
+6 of the top's 149 inputs carry one.
+
+The antenna checks run on the delivered layout are listed in the table
+below. Each passes at both levels.
+
+=====================================  ==========================  ==================================
+Check                                  Layout                      Run
+=====================================  ==========================  ==================================
+The flow's ``check_antennas``          every routed database       each routing stage, and the
+                                                                   antenna repair
+Sign-off ``antenna`` (the same rule    final database, each level  sign-off, SO4
+in the technology LEF)
+The kit's KLayout antenna deck         final GDS, each level, the  sign-off ``drc`` check, item
+(``antenna.drc`` of the installed      partition merged into the   ``own/antenna``, SO4
+kit, as installed)                     top's
+Antenna margin of the repaired nets    repaired partition          ``make antenna-margin``, SO4
+=====================================  ==========================  ==================================
+
+7.1 Repair of the released partition
+------------------------------------
+
+A stricter copy of the kit's deck, in which a diode protects a gate only
+on a layer that already joins them, was run once on the release 1.0 GDS
+of both levels. That finding, from a copy that is not part of the
+project, named eight gates on four nets inside the partition at
+cumulative ratios of 200.1 to 217.7 against 200. The kit's deck as
+installed and ``check_antennas`` pass those nets, but the exposure is
+real: while the lower layers are etched, each gate sees a long wire whose
+driver is joined only on a higher layer. Three of the nets run on Metal2
+into a bank input (``A_DIN[7]`` of pair 1 bank 1, ``A_ADDR[4]`` and
+``A_ADDR[6]`` of pair 0 bank 0) and join their driver through Metal3. The
+fourth feeds a ``nand3`` input over 230 um of Metal3 and joins its driver
+through Metal4.
+
+Release 1.1 repairs them on the release database by a metal-only stage
+(``make antenna-part``). The three bank inputs get a Metal4 jumper over
+the two gcells next to the pin, and the ``nand3`` input runs on Metal5
+and drops to the gate on Metal4. No cell, fill, pin or other net changes.
+The highest ratio of the four nets, as ``check_antennas`` computes it,
+fell from 199.4 to 24.7. The table below gives each net's highest ratio
+against the 200 allowed on a layer where no diffusion is joined yet
+(``make antenna-margin``, which requires 10% margin on every layer).
+
+=====================================================  ======================  ======================
+Net                                                    Release 1.0             Repaired
+=====================================================  ======================  ======================
+``u_histogram/g_pair[1].g_bank[1].u_ram/net2746``      188.7 (Metal2)          4.7 (Metal3)
+``u_histogram/g_pair[0].g_bank[0].u_ram/net2640``      144.8 (Metal2)          1.8 (Metal3)
+``u_histogram/g_pair[0].g_bank[0].u_ram/net2636``      142.0 (Metal2)          9.3 (Metal3)
+``u_histogram/_0705_``                                 199.4 (Metal3)          24.7 (Metal4)
+=====================================================  ======================  ======================
+
+The repair leaves the partition's LEF and netlist as they were, so the top
+is not placed or routed again. The top's GDS is streamed again with the
+repaired partition merged, and the top's sign-off runs in full on it:
+DRC, LVS and both antenna checks on the merged layout, and timing with the
+repaired partition's views. Flat timing, insertion delay, bank clocks and
+the IR sum are run again on the repaired partition's parasitics.
 
 8. Views
 ========

@@ -34,7 +34,7 @@ hpb_top,exceptions,10
 hpb_top,hold_slack_ns,0.056091
 hpb_top,max_delays_ns,8.47
 hpb_top,period_ns,8.47
-hpb_top,power_mw,149.449
+hpb_top,power_mw,149.448
 hpb_top,setup_slack_ns,0.224293
 hpb_top,synth_cells,24064
 hpb_top,timed_endpoints,19388
