@@ -200,3 +200,33 @@ unit tests and directed case by ``make test``.
        tree through a buffer and repairs the gate's enable path.
      - Own check ``make bank-clock`` at slow, typical and fast, in run
        SO3, and its failure test on a late bank clock.
+   * - DR-13
+     - medium
+     - Three bank inputs and one ``nand3`` input of the released partition
+       ran a long Metal2 or Metal3 wire into their gate while the driver
+       joined only on the layer above, so during the lower layers' etch the
+       gates saw the wire with no diffusion joined. ``check_antennas`` read
+       ratios of up to 199.4 against 200, and the kit's deck as installed
+       passes such a net because it counts a driver that only a higher
+       metal joins. The finding came from a stricter copy of the kit's
+       deck, which is not part of the project.
+     - A metal-only stage on the release database routes the four nets
+       again with a Metal4 jumper next to each bank pin and a Metal5 run to
+       the ``nand3`` input. Its own sign-off configuration freezes cells,
+       fill, netlist, pins, outline, clock tree and the top metals. The
+       kit's antenna deck runs in every sign-off run.
+     - Sign-off of the repaired partition (``frozen``, ``drc`` item
+       ``own/antenna``), the top's ``drc`` on the merged GDS, and own check
+       ``make antenna-margin`` (10% below every required ratio), which
+       fails on the release database, in run SO4.
+   * - DR-14
+     - low
+     - The worst-path excerpts under ``runs/excerpts`` showed the first
+       path of each report, the reset recovery and removal group, rather
+       than the paths behind the signed-off setup and hold figures.
+     - ``scripts/report_excerpts.py`` takes the worst setup and hold path
+       over every mode and corner of each level's sign-off run and of the
+       flat run, names its path group, and fails unless its slack equals
+       the run's figure.
+     - ``make excerpts`` in run SO4, and ``make test-excerpts`` on a run
+       missing the worst path's report and on a changed figure.
