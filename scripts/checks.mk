@@ -24,7 +24,8 @@ BANK_SRAM   = RM_IHPSG13_2P_512x32_c2_bm_bist
 
 own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 
-test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock
+test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock \
+    test-compare-views
 
 # ================================================================== inputs
 

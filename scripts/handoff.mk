@@ -14,7 +14,7 @@ HANDOFF      = $(PYTHON) $(HPB_ROOT)/scripts/handoff.py
 HANDOFF_SDC  = $(PYTHON) $(HPB_ROOT)/scripts/handoff_sdc.py
 HANDOFF_GDS  = $(KLAYOUT_PYTHON) $(HPB_ROOT)/scripts/handoff.py
 
-.PHONY: handoff test-handoff compare-views
+.PHONY: handoff test-handoff compare-views test-compare-views
 
 # ================================================================== corners and modes
 
@@ -47,13 +47,18 @@ handoff_signoff_hpb_top  = $(TOP_SIGNOFF)
 handoff_sdc_hpb_top      = $(HPB_ROOT)/flow/constraints/hpb_top.sdc
 handoff_groups_hpb_top   = lane {ev0_* ev1_*} readout {ro_*}
 
-# Liberty of a level's contents at one corner: ROLE
+# Liberty of a level's contents at one corner: ROLE. The top's own
+# sessions read the partition by the flow's views, as its sign-off does.
 handoff_stdcell          = $(CHECK_KIT)/lib/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib
 handoff_liberty_hpb_part = $(call handoff_stdcell,$(1)) $(CHECK_SRAMS)/lib/$(BANK_SRAM)_$(HANDOFF_SRAM_$(1)).lib
 handoff_liberty_hpb_top  = $(call handoff_stdcell,$(1)) $(CHECK_SRAMS)/lib/$(TABLE_SRAM)_$(HANDOFF_SRAM_$(1)).lib \
                            $(handoff_views_hpb_part)/hpb_part_$(1).lib
 
 handoff_spef = $(handoff_signoff_$(1))/parasitics/$(HANDOFF_CORNER_$(2)).spef
+
+# Liberty of the flat top at one corner: ROLE
+handoff_flat_liberty = $(call handoff_stdcell,$(1)) $(CHECK_SRAMS)/lib/$(TABLE_SRAM)_$(HANDOFF_SRAM_$(1)).lib \
+                       $(CHECK_SRAMS)/lib/$(BANK_SRAM)_$(HANDOFF_SRAM_$(1)).lib
 
 HANDOFF_INPUTS = $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use_cells.txt \
     $(foreach level,$(HANDOFF_LEVELS), \
@@ -62,6 +67,37 @@ HANDOFF_INPUTS = $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use_cells.txt
         $(foreach role,$(HANDOFF_ROLES), \
             $(handoff_views_$(level))/$(level)_$(role).lib $(call handoff_spef,$(level),$(role)) \
             $(call handoff_liberty_$(level),$(role))))
+
+# ================================================================== Liberty views
+
+# The partition's view is written from its own netlist, the top's from
+# the flat netlists of both levels, so that paths through the partitions
+# (the scan chains) count. Each interface lists a clock, the inputs and
+# the outputs whose registers' arrival the view gives as the clock tree
+# path.
+handoff_load_hpb_part       = level
+handoff_load_hpb_top        = flat
+handoff_interfaces_hpb_part = clk_core {q_valid q_data[*] dr_ready} {q_ready dr_valid dr_data[*]}
+handoff_interfaces_hpb_top  = clk_core {ev0_valid ev0_data[*] ev1_valid ev1_data[*]} {ev0_ready ev1_ready} \
+                              clk_rd {ro_ready} {ro_valid ro_data[*] ro_last}
+
+HANDOFF_FIGURES   = $(HPB_ROOT)/flow/scripts/view_figures.tcl
+HANDOFF_TIME_ONCE = $(HPB_ROOT)/scripts/time_once.sdc
+HANDOFF_LIBERTY   = $(PYTHON) $(HPB_ROOT)/scripts/handoff_liberty.py
+
+handoff_view_role_hpb_part = --liberty $(1)="$(call handoff_liberty_hpb_part,$(1))" --spef $(1)=$(call handoff_spef,hpb_part,$(1))
+handoff_view_role_hpb_top  = --liberty $(1)="$(call handoff_flat_liberty,$(1))" --flat-corner $(1)=$(HANDOFF_CORNER_$(1)) \
+                             --top-spef $(1)=$(call handoff_spef,hpb_top,$(1)) --part-spef $(1)=$(call handoff_spef,hpb_part,$(1))
+handoff_view_flat_hpb_part =
+handoff_view_flat_hpb_top  = --flat-part $(FLAT_PART) --instances "$(FLAT_INSTANCES)" --time-once $(HANDOFF_TIME_ONCE) \
+                             --top-netlist $(handoff_signoff_hpb_top)/layout/final.v \
+                             --part-netlist $(handoff_signoff_hpb_part)/layout/final.v
+
+handoff_view_sources_hpb_part = $(handoff_signoff_hpb_part)
+handoff_view_sources_hpb_top  = $(handoff_signoff_hpb_top) and $(handoff_signoff_hpb_part)
+
+# Hand-off views of one mode: LEVEL,MODE
+handoff_view_names = $(foreach role,$(HANDOFF_ROLES),$(1)_$(2)_$(role).lib)
 
 # ================================================================== steps
 
@@ -89,7 +125,18 @@ handoff_timing = --level $(1) --sdc $(handoff_sdc_$(1)) --netlist $(handoff_sign
 define handoff_generate
 @$(HANDOFF_SDC) --sdc $(handoff_sdc_$(1)) --level $(1) --mode $(2) \
     $(foreach role,$(HANDOFF_ROLES),--arrival $(role)=$(3)/$(1)_$(role)_$(2)_project.txt) \
-    --origin "commit $$(cat $(4)), run $(5)" --out $(3)/$(1)_$(2).sdc
+    --origin "commit $$(cat $(4)), run $(5)" --views $(call handoff_view_names,$(1),$(2)) --out $(3)/$(1)_$(2).sdc
+endef
+
+# handoff_views LEVEL
+define handoff_views
+@$(HANDOFF_LIBERTY) --level $(1) --load $(handoff_load_$(1)) --netlist $(handoff_signoff_$(1))/layout/final.v \
+    --modes $(HANDOFF_MODES) $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_TMP)/sdc/$(1)_$(mode).sdc) \
+    $(foreach role,$(HANDOFF_ROLES),--corner $(role) --stdcell $(role)=$(call handoff_stdcell,$(role)) \
+        $(call handoff_view_role_$(1),$(role))) \
+    $(handoff_view_flat_$(1)) --interfaces "$(handoff_interfaces_$(1))" --figures-script $(HANDOFF_FIGURES) \
+    --origin "commit $$(cat $(HANDOFF_TMP)/commit.txt), run $(HANDOFF_RUN)" \
+    --work $(HANDOFF_TMP)/liberty/work --out $(HANDOFF_TMP)/liberty --report $(HANDOFF_TMP)/liberty/$(1)_liberty_corrections.txt
 endef
 
 # handoff_package LEVEL
@@ -98,7 +145,8 @@ define handoff_package
     --run "$(HANDOFF_RUN)" \
     --file $(handoff_gds_$(1))=$(1).gds \
     --file $(handoff_views_$(1))/$(1).lef \
-    $(foreach role,$(HANDOFF_ROLES),--file $(handoff_views_$(1))/$(1)_$(role).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach role,$(HANDOFF_ROLES),--file "$(HANDOFF_TMP)/liberty/$(1)_$(mode)_$(role).lib=$(1)_$(mode)_$(role).lib=scripts/handoff_liberty.py for $(1)_$(mode).sdc from $(handoff_view_sources_$(1))")) \
+    --file "$(HANDOFF_TMP)/liberty/$(1)_liberty_corrections.txt=$(1)_liberty_corrections.txt=scripts/handoff_liberty.py" \
     $(foreach name,$(1).v $(1)_physical.v $(1)_pg.v,--file "$(HANDOFF_TMP)/$(1)/$(name)=$(name)=$(handoff_db_$(1))") \
     $(foreach role,$(HANDOFF_ROLES),--file $(call handoff_spef,$(1),$(role))=$(1)_$(role).spef) \
     $(foreach mode,$(HANDOFF_MODES),--file "$(HANDOFF_TMP)/sdc/$(1)_$(mode).sdc=$(1)_$(mode).sdc=$(handoff_sdc_$(1))") \
@@ -112,7 +160,8 @@ handoff:
 	@if [ -z "$(strip $(HANDOFF_RUN))" ]; then \
 	    echo "handoff: HANDOFF_RUN is empty; name the run, as in make handoff HANDOFF_RUN=trial"; exit 1; fi
 	@$(HANDOFF) inputs $(HANDOFF_INPUTS)
-	@rm -rf $(HANDOFF_TMP)/hpb_part $(HANDOFF_TMP)/hpb_top $(HANDOFF_TMP)/sdc $(HANDOFF_TMP)/cells $(HANDOFF_TMP)/package
+	@rm -rf $(HANDOFF_TMP)/hpb_part $(HANDOFF_TMP)/hpb_top $(HANDOFF_TMP)/sdc $(HANDOFF_TMP)/cells $(HANDOFF_TMP)/package \
+	    $(HANDOFF_TMP)/liberty
 	@mkdir -p $(HANDOFF_TMP)/sdc
 	@$(HANDOFF) commit --root $(HPB_ROOT) --out $(HANDOFF_TMP)/commit.txt
 	@echo "==== netlists"
@@ -138,6 +187,9 @@ handoff:
 	@$(HANDOFF) check $(call handoff_timing,hpb_top,$(HANDOFF_MODES),$(HANDOFF_ROLES),$(HANDOFF_TMP)/sdc) \
 	    $(foreach mode,$(HANDOFF_MODES),--generated $(mode)=$(HANDOFF_TMP)/sdc/hpb_top_$(mode).sdc) \
 	    --report $(HANDOFF_TMP)/sdc/sdc_check_hpb_top.txt
+	@echo "==== Liberty views"
+	$(call handoff_views,hpb_part)
+	$(call handoff_views,hpb_top)
 	@echo "==== approved cells"
 	@$(HANDOFF) cells --part hpb_part --top hpb_top $(addprefix --macro ,$(HANDOFF_MACROS)) \
 	    --part-netlist $(HANDOFF_TMP)/hpb_part/hpb_part_physical.v --top-netlist $(HANDOFF_TMP)/hpb_top/hpb_top_physical.v \
@@ -211,20 +263,64 @@ test-handoff:
 
 # ================================================================== view comparison
 
-# The Liberty views of the hand-off, each as one cell, against the flat
-# netlists at slow and fast, under the hand-off SDC.
-VIEW_ROLES = slow fast
+# The hand-off Liberty views, each as one cell, against the flat netlists
+# at every corner and mode, under the hand-off SDC. Every group must be
+# timed in its mode on both sides.
+VIEW_ROLES = $(HANDOFF_ROLES)
+VIEW_MODES = $(HANDOFF_MODES)
+
+view_groups_hpb_part_func  = $(handoff_groups_hpb_part) reset {rst_core_n}
+view_groups_hpb_part_shift = $(handoff_groups_hpb_part) reset {rst_core_n} scan {scan_in* scan_out*}
+view_groups_hpb_top_func   = $(handoff_groups_hpb_top) reset {rst_core_n rst_rd_n}
+view_groups_hpb_top_shift  = $(handoff_groups_hpb_top) reset {rst_core_n rst_rd_n} scan {scan_in* scan_out*}
+
+# The top's SDC drops the removal check of its asynchronous resets.
+VIEW_UNTIMED = hpb_top:reset:in:hold
+
+# compare_views HANDOFF,WORK,OUT,OPTIONS
+define compare_views
+$(PYTHON) $(HPB_ROOT)/scripts/compare_views.py --handoff $(1) --top hpb_top --part hpb_part \
+    --top-netlist $(handoff_signoff_hpb_top)/layout/final.v --part-netlist $(handoff_signoff_hpb_part)/layout/final.v \
+    --instances "$(FLAT_INSTANCES)" --time-once $(HANDOFF_TIME_ONCE) \
+    $(foreach role,$(HANDOFF_ROLES),--corner $(role)=$(HANDOFF_CORNER_$(role)) \
+        --stdcell $(role)=$(call handoff_stdcell,$(role)) \
+        --flat-liberty $(role)="$(call handoff_flat_liberty,$(role))" \
+        --part-liberty $(role)="$(call handoff_liberty_hpb_part,$(role))" \
+        --top-spef $(role)=$(call handoff_spef,hpb_top,$(role)) --part-spef $(role)=$(call handoff_spef,hpb_part,$(role))) \
+    $(foreach mode,$(HANDOFF_MODES),--top-groups $(mode)="$(view_groups_hpb_top_$(mode))" \
+        --part-groups $(mode)="$(view_groups_hpb_part_$(mode))") \
+    $(addprefix --untimed ,$(VIEW_UNTIMED)) --work $(2) --out $(3) $(4)
+endef
 
 compare-views:
 	@mkdir -p $(HANDOFF_TMP)/views
-	@$(PYTHON) $(HPB_ROOT)/scripts/compare_views.py --handoff $(HANDOFF_DIR) --top hpb_top --part hpb_part \
-	    --top-netlist $(handoff_signoff_hpb_top)/layout/final.v --part-netlist $(handoff_signoff_hpb_part)/layout/final.v \
-	    --instances "$(FLAT_INSTANCES)" --roles $(VIEW_ROLES) \
-	    $(foreach role,$(VIEW_ROLES),--corner $(role)=$(HANDOFF_CORNER_$(role)) \
-	        --stdcell $(role)=$(call handoff_stdcell,$(role)) \
-	        --flat-liberty $(role)="$(FLAT_LIBERTY_$(role))" \
-	        --part-liberty $(role)="$(call handoff_liberty_hpb_part,$(role))" \
-	        --top-spef $(role)=$(call handoff_spef,hpb_top,$(role)) --part-spef $(role)=$(call handoff_spef,hpb_part,$(role))) \
-	    --top-groups func="$(handoff_groups_hpb_top)" --top-groups shift="scan {scan_in* scan_out*}" \
-	    --part-groups func="$(handoff_groups_hpb_part)" \
-	    --work $(HANDOFF_TMP)/views --out $(HANDOFF_DIR)/view_comparison.txt
+	@$(call compare_views,$(HANDOFF_DIR),$(HANDOFF_TMP)/views,$(HANDOFF_DIR)/view_comparison.txt,--roles $(VIEW_ROLES) --modes $(VIEW_MODES))
+
+# The partition's slow func view with the setup of dr_ready lowered by
+# 0.1 ns must fail, on the drain input group and on the port. A flat load
+# without the timing update between its parasitic reads must fail the
+# wire check of the partitions.
+VIEW_TEST = $(HANDOFF_TMP)/views_test
+
+test-compare-views:
+	@rm -rf $(VIEW_TEST)
+	@mkdir -p $(VIEW_TEST)/handoff/hpb_part $(VIEW_TEST)/work
+	@for file in $(HANDOFF_DIR)/hpb_part/*; do ln -s $$file $(VIEW_TEST)/handoff/hpb_part/; done
+	@rm $(VIEW_TEST)/handoff/hpb_part/hpb_part_func_slow.lib
+	@$(PYTHON) $(CHECK_CASES)/lower_setup.py --pin dr_ready --by 0.1 $(HANDOFF_DIR)/hpb_part/hpb_part_func_slow.lib \
+	    $(VIEW_TEST)/handoff/hpb_part/hpb_part_func_slow.lib
+	@if $(call compare_views,$(VIEW_TEST)/handoff,$(VIEW_TEST)/work,$(VIEW_TEST)/view_comparison.txt,--levels hpb_part --roles slow --modes func) \
+	        >$(VIEW_TEST)/compare.log 2>&1; then \
+	    cat $(VIEW_TEST)/compare.log; echo "compare_views passed a view with a lowered setup"; exit 1; fi
+	@grep -E '^(slow|compare_views|  hpb_part)' $(VIEW_TEST)/compare.log
+	@grep -qE '^slow +func +drain +in +setup +1 .* FAIL$$' $(VIEW_TEST)/compare.log
+	@grep -qE '^  hpb_part slow func dr_ready setup: .* 100\.[0-9] ps optimistic$$' $(VIEW_TEST)/compare.log
+	@grep -qE '^compare_views: FAIL, 1 of [0-9]+ rows optimistic$$' $(VIEW_TEST)/compare.log
+	@echo "compare_views failed on the lowered setup, as expected"
+	@if $(call compare_views,$(HANDOFF_DIR),$(VIEW_TEST)/work,$(VIEW_TEST)/view_comparison_wires.txt,--levels hpb_top \
+	        --roles slow --modes func --time-once $(CHECK_CASES)/flat_no_update.sdc) >$(VIEW_TEST)/wires.log 2>&1; then \
+	    cat $(VIEW_TEST)/wires.log; echo "compare_views passed a flat load with doubled partition wires"; exit 1; fi
+	@tail -1 $(VIEW_TEST)/wires.log
+	@grep -qE '^compare_views: u_part0 holds [0-9.]+ pF of wire in the flat load, its parasitics file [0-9.]+ pF' \
+	    $(VIEW_TEST)/wires.log
+	@echo "compare_views failed on the doubled partition wires, as expected"

@@ -7,6 +7,7 @@
 import argparse
 import csv
 import fnmatch
+import functools
 import hashlib
 import importlib.machinery
 import importlib.util
@@ -268,15 +269,17 @@ def session_jobs(args, sdc_for, measure):
     return jobs
 
 
-def run_sessions(jobs, parallel):
+def run_sessions(jobs, parallel, script="handoff_timing.tcl", result_key="HANDOFF_RESULT"):
     """sta sessions, at most parallel at once; each fails on its exit code or an unfinished result."""
-    script = os.path.join(HERE, "handoff_timing.tcl")
+    script = os.path.join(HERE, script)
     waiting = list(jobs)
     running = []
     failed = []
     while waiting or running:
         while waiting and len(running) < parallel:
             stem, env = waiting.pop(0)
+            if os.path.exists(env[result_key]):
+                os.remove(env[result_key])
             log = open(stem + ".log", "w")
             process = subprocess.Popen(["sta", "-no_init", "-exit", script], env={**os.environ, **env},
                                        stdout=log, stderr=subprocess.STDOUT)
@@ -284,7 +287,7 @@ def run_sessions(jobs, parallel):
         process, stem, env, log = running.pop(0)
         process.wait()
         log.close()
-        result = env["HANDOFF_RESULT"]
+        result = env[result_key]
         finished = os.path.isfile(result) and read_lines(result)[-1:] == ["end"]
         if process.returncode or not finished:
             with open(stem + ".log") as handle:
@@ -297,10 +300,13 @@ def run_sessions(jobs, parallel):
         raise HandoffError("sta session failed, see " + ", ".join(failed))
 
 
-def read_result(path):
+def read_result(path, details=None):
+    """Clock arrivals and group slacks; with details, a dict, also the port and wire lines."""
     means = {}
     references = {}
     slacks = {}
+    pins = {}
+    wires = {}
     lines = read_lines(path)
     if not lines or lines[-1] != "end" or not lines[0].startswith("session "):
         raise HandoffError(f"{path}: unfinished result")
@@ -313,9 +319,69 @@ def read_result(path):
         elif fields[0] == "slack" and len(fields) == 6:
             group, direction, check, ports, value = fields[1:]
             slacks[(group, direction, check)] = (int(ports), None if value == "none" else float(value))
+        elif fields[0] == "pin" and len(fields) == 6:
+            group, direction, check, port, value = fields[1:]
+            pins[(group, direction, check, port)] = None if value == "none" else float(value)
+        elif fields[0] == "wires" and len(fields) == 4:
+            wires[fields[1]] = (int(fields[2]), float(fields[3]))
         else:
             raise HandoffError(f"{path}: unparsed line '{line}'")
+    if details is not None:
+        details["pins"] = pins
+        details["wires"] = wires
     return means, references, slacks
+
+
+@functools.lru_cache(maxsize=None)
+def spef_wire_total(path):
+    """Total wire capacitance (F) of a parasitics file's nets that are not ports."""
+    names = {}
+    ports = set()
+    section = None
+    unit = None
+    total = 0.0
+    count = 0
+    scales = {"PF": 1e-12, "FF": 1e-15}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, scale = line.split()[1:3]
+                if scale not in scales:
+                    raise HandoffError(f"{path}: capacitance unit {scale}")
+                unit = float(value) * scales[scale]
+            elif line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET"):
+                section = None
+                fields = line.split()
+                if unit is None or len(fields) < 3:
+                    raise HandoffError(f"{path}: cannot read '{line.strip()}'")
+                if names.get(fields[1], fields[1]) in ports:
+                    continue
+                total += float(fields[2]) * unit
+                count += 1
+            elif section == "names" and line.startswith("*"):
+                key, name = line.split(None, 1)
+                names[key] = name.strip().replace("\\", "")
+            elif section == "ports" and line.strip() and not line.startswith("*"):
+                ports.add(line.split()[0].replace("\\", ""))
+    if not count:
+        raise HandoffError(f"{path}: no net found")
+    return count, total
+
+
+def check_wires(wires, instances, spef):
+    """A flat load must carry each partition's wires exactly once."""
+    _, expected = spef_wire_total(spef)
+    for instance in instances:
+        if instance not in wires:
+            raise HandoffError(f"no wire capacitance reported for {instance}")
+        _, found = wires[instance]
+        if abs(found - expected) > 0.001 * expected:
+            raise HandoffError(f"{instance} holds {found * 1e12:.3f} pF of wire in the flat load, its parasitics "
+                               f"file {expected * 1e12:.3f} pF, so the flat timing is not that of the layout")
 
 
 def measure(args):

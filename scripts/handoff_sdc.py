@@ -241,7 +241,7 @@ def rewrite_delay(words, references):
     return " ".join(out)
 
 
-def generate(source_text, source_name, level, mode, arrivals, early, late, origin):
+def generate(source_text, source_name, level, mode, arrivals, early, late, origin, views=()):
     found = commands(source_text)
     references = {}
     edits = []
@@ -316,6 +316,11 @@ def generate(source_text, source_name, level, mode, arrivals, early, late, origi
         f"# {origin}.",
         "# Set hpb_corner to slow, typ or fast before this file is read, and",
         "# propagate the clocks after it, as sign-off does.",
+    ]
+    if views:
+        head += ["# Time the block with the Liberty views of this mode:"]
+        head += [f"#   {view}" for view in views]
+    head += [
         "",
         "# " + "=" * 66 + " clock reference",
         "",
@@ -366,6 +371,7 @@ def main():
     parser.add_argument("--arrival", action="append", default=[], metavar="CORNER=RESULT",
                         help="result file of the project SDC's session at a corner")
     parser.add_argument("--origin", required=True, help="commit and run, for the file's head")
+    parser.add_argument("--views", nargs="*", default=[], help="the Liberty views that go with this SDC")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -377,7 +383,7 @@ def main():
         arrivals = read_arrivals(paths)
         root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
         name = os.path.relpath(os.path.abspath(args.sdc), root)
-        _, text = generate(source, name, args.level, args.mode, arrivals, early, late, args.origin)
+        _, text = generate(source, name, args.level, args.mode, arrivals, early, late, args.origin, args.views)
     except (OSError, ValueError) as error:
         sys.exit(f"handoff_sdc: {error}")
     with open(args.out, "w") as handle:

@@ -178,8 +178,34 @@ foreach {group patterns} $session(groups) {
                 set worst [format %.6f $worst]
             }
             puts $out "slack $group $direction $check [llength $ports] $worst"
+
+            if {[optional HANDOFF_PINS] eq "1"} {
+                foreach port $ports {
+                    set worst none
+                    foreach path [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                        set slack [get_property $path slack]
+                        if {$worst eq "none" || $slack < $worst} { set worst $slack }
+                    }
+                    if {$worst ne "none"} { set worst [format %.6f $worst] }
+                    puts $out "pin $group $direction $check [get_full_name $port] $worst"
+                }
+            }
         }
     }
+}
+
+# Wire capacitance inside each block instance of a flat load, for a
+# comparison with the block's parasitics file
+foreach instance [optional HANDOFF_WIRES] {
+    set total 0.0
+    set count 0
+    foreach net [get_nets $instance/*] {
+        set name [string range [get_full_name $net] [string length $instance/] end]
+        if {[llength [get_pins -quiet $instance/$name]]} continue
+        set total [expr {$total + [$net wire_capacitance [sta::cmd_scene] max]}]
+        incr count
+    }
+    puts $out [format "wires %s %d %.6e" $instance $count $total]
 }
 
 puts $out end
