@@ -26,7 +26,7 @@ own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm
     antenna-margin
 
 test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock \
-    test-excerpts test-antenna-margin
+    test-excerpts test-antenna-margin test-compare-views
 
 # ================================================================== inputs
 
