@@ -35,17 +35,9 @@ set ::hpb_corner $view(corner)
 
 # ================================================================== flat netlists
 
-# Newer copies of flat_timing.tcl stop after loading when FLAT_LOAD_ONLY
-# is set. Older ones stop with their own error at an unknown check name,
-# once the netlists, parasitics and constraints are read and the
-# annotation is judged. Any other error is passed on.
 if {$view(load) eq "flat"} {
-    set ::env(FLAT_LOAD_ONLY) 1
-    set ::env(FLAT_CHECK) handoff
-    set expected "flat_timing: FLAT_CHECK is 'handoff', not slack or insertion"
-    if {[catch {source [file join [file dirname [info script]] flat_timing.tcl]} message] && $message ne $expected} {
-        error $message
-    }
+    set ::env(FLAT_CHECK) load
+    source [file join [file dirname [info script]] flat_timing.tcl]
     sta::set_thread_count $view(threads)
 }
 
