@@ -10,7 +10,7 @@ Larvikite-HPB design review
 Every fault shown in the reviews of the plan, of the RTL and of the layout
 is listed below with its failing case, severity, fix and the test or run
 that covers it. The testbench runs named below are run by the sign-off
-``bench`` check at both levels, which passes in run SO3, and the model's
+``bench`` check at both levels, which passes in run SO4, and the model's
 unit tests and directed case by ``make test``.
 
 .. list-table::
@@ -200,6 +200,28 @@ unit tests and directed case by ``make test``.
        tree through a buffer and repairs the gate's enable path.
      - Own check ``make bank-clock`` at slow, typical and fast, in run
        SO3, and its failure test on a late bank clock.
+   * - DR-12
+     - high
+     - The hand-off Liberty views were optimistic against flat timing: at
+       the top, lane inputs by 0.215 ns in setup and 0.197 ns in hold at
+       slow, and in shift the scan outputs by 1.905 ns; at the partition,
+       the drain and queue inputs by up to 0.179 ns in hold.
+       ``write_timing_model`` drops the SDC's derates from its setup and
+       hold values and starts the internal clock paths from an ideal edge,
+       and the views were written in one mode only. Of the 1.905 ns, 1.715
+       ns came from the flat reference itself, which counted every
+       partition wire twice under the hand-off SDC.
+     - Views per mode and corner, each written in a session of its own from
+       the sign-off netlist and parasitics, the top's from the flat
+       netlists of both levels. Every port's setup, hold and
+       clock-to-output value is corrected by the block's slack less the raw
+       view's, measured under the hand-off SDC, and the corrections are
+       delivered with the views. The flat reference reads each partition's
+       parasitics once.
+     - ``make compare-views`` at slow, typical and fast in func and shift,
+       which fails on a view more than 5 ps optimistic, in run SO4, and
+       ``make test-compare-views`` on a lowered setup value and on doubled
+       partition wires.
    * - DR-13
      - medium
      - Three bank inputs and one ``nand3`` input of the released partition

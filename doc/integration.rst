@@ -8,8 +8,9 @@ Larvikite-HPB integration notes
 =================================
 
 ``hpb_top`` is delivered as a hard macro. The figures below come from run
-SO3 (``make signoff`` from a clean checkout of commit 646ddf8), whose
-sign-off runs of both levels pass with the release bars. Each table names the
+SO4 (``make signoff`` from a clean checkout of commit a2471c9, release
+1.1), whose sign-off runs of both levels and of the partition's antenna
+repair pass with the release bars. Each table names the
 part of that run that measured it.
 
 1. Block
@@ -148,24 +149,49 @@ hand-off target checks.
 3.1 Liberty views against flat timing
 -------------------------------------
 
-The Liberty views were timed as single cells under the hand-off SDC and
-compared with the flat netlists of both levels (``make compare-views``).
-The worst slacks per port group are given in the table below. The views
-are optimistic at the inputs by up to 0.215 ns at slow, because the
-internal clock path is characterised without the 5% derate, so the chip
-should hold that margin at the lane and readout inputs or time the block
-flat.
+Each level's Liberty views are given per mode (``LEVEL_func_CORNER.lib``
+and ``LEVEL_shift_CORNER.lib``) and must be read with the hand-off SDC of
+the same mode, which names them. Each view is written by
+``write_timing_model`` in a session of its own corner and mode, with that
+mode's case analysis and clock periods, from the sign-off netlist and
+parasitics. The top's views are written from the flat netlists of both
+levels, so that its scan chains run through the partitions.
 
-=====================  =======  ===========  ===========  ==========
-Ports, check           Corner   View (ns)    Flat (ns)    Difference
-=====================  =======  ===========  ===========  ==========
-Lanes in, setup        slow     1.000        0.785        +0.215
-Lanes in, hold         slow     0.443        0.246        +0.197
-Lanes in, hold         fast     0.122        0.058        +0.064
-Readout in, setup      slow     1.141        0.976        +0.165
-Readout out, hold      slow     0.394        0.411        -0.016
-Scan in, hold (shift)  slow     0.771        0.327        +0.444
-=====================  =======  ===========  ===========  ==========
+``write_timing_model`` leaves the SDC's derates out of its setup and hold
+values, and it must run without the driving cell of the clock pin, so the
+internal clock paths start from an ideal edge. Before correction the
+views were therefore up to 0.22 ns optimistic at slow (0.215 ns in setup
+at the lane inputs, 0.193 ns in hold at the partition's inputs). Every
+port's setup, hold and clock-to-output value is corrected by a measured
+amount, the block's slack at that port under the hand-off SDC less the
+raw view's. The corrections, up to 0.24 ns at slow, are listed in
+``LEVEL_liberty_corrections.txt`` of the hand-off, and they hold for the
+hand-off SDC as delivered (derates 0.95 and 1.05, ``sg13g2_buf_4`` on
+every input, 10 fF on every output).
+
+``make compare-views`` times each view as one cell under the hand-off SDC
+of its mode and compares it with the level timed flat, at slow, typical
+and fast in both modes, and fails where a view is more than 5 ps
+optimistic at any port. The pessimism left per port group is given in the
+table below (flat slack less view slack, ps, run SO4). A negative figure
+would mean an optimistic view. The reset inputs' hold is not timed,
+because the SDC cuts it.
+
+=========  =====================================  ========  ========  ========
+Level      Port groups and checks                 Slow      Typical   Fast
+=========  =====================================  ========  ========  ========
+hpb_part   drain, queue, reset and scan inputs    0.0       0.0       0.0
+hpb_part   drain, queue and scan outputs          0.0       0.0       0.0
+hpb_top    lane, readout, reset and scan inputs   0.0       0.0       0.0
+hpb_top    lane, readout and scan outputs         0.0       0.0       0.0
+=========  =====================================  ========  ========  ========
+
+The largest single difference is under 0.05 ps, which is the rounding of
+the Liberty tables. Earlier comparisons showed the top's shift view 1.9 ns
+optimistic at the scan outputs. Of that, 1.715 ns came from the flat
+reference, which read each partition's parasitics twice under the
+hand-off SDC and so counted every partition wire twice. The flat
+reference now checks each partition's wire capacitance against its SPEF.
 
 4. Reset and start-up
 =====================
@@ -310,11 +336,13 @@ GDS                         The final layout of each level, fill included. The
                             own GDS.
 LEF abstract                ``write_abstract_lef`` on the final database, with
                             antenna areas added to the pins (section 7).
-Liberty, slow, typ, fast    ``write_timing_model`` on the final database in a
-                            session holding one corner, with the clocks
-                            propagated and that corner's extracted parasitics.
-                            The clock tree path gives the port-register
-                            arrival (section 2.1).
+Liberty, func and shift,    ``write_timing_model`` in a session of one corner
+slow, typ, fast             and mode, from the sign-off netlist and
+                            parasitics, corrected port by port to the block's
+                            own timing (section 3.1). The clock tree path gives
+                            the port-register arrival (section 2.1).
+Liberty corrections         Every corrected arc with its raw and measured
+                            slack (section 3.1).
 Netlists                    From the final database: logical (without fill and
                             antenna cells), physical (every cell), and physical
                             with supply pins for LVS. The logical netlist
@@ -336,8 +364,8 @@ CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) or ``fast``
 ===============
 
 No dynamic IR drop, electromigration or crosstalk analysis was run. Flat
-timing across both levels and the comparison of section 3.1 cover the slow
-and fast corners only, while each level's own sign-off also covers
+timing across both levels covers the slow and fast corners only, while
+each level's own sign-off and the comparison of section 3.1 also cover
 typical. Power was computed at typical only, from an activity without
-cell delays. The kit's stricter antenna deck and the power-pin netlist were
-not checked against the chip's own decks.
+cell delays. The power-pin netlist was not checked against the chip's own
+decks.

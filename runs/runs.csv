@@ -65,3 +65,10 @@ S8,hpb_part,sign-off (record),39df0a1,0.084,,0.061,0,0,286124,"signoff run --rec
 S9,hpb_top,sign-off (record),39df0a1,0.224,,0.056,0,0,501487,"signoff run --record on the SO2 build: SIGNOFF PASS, runs/signoff.csv written"
 SO3,both,make signoff (release 1.0),646ddf8,0.084,,0.056,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 6 cores: every step passed in 131 min 9 s; signoff run --release: SIGNOFF PASS at hpb_part (30 checks) and hpb_top (31), nothing pending; every own check passes with the figures of SO2; make handoff: GDS, netlist, SDC (within 5 ps) and approved-cell checks pass, 0 of 273,127 standard-cell instances outside the list; make compare-views: views up to 0.215 ns optimistic at the lane inputs (slow)"
 C5,both,test (CI),06ba017,,,,,,,"clean-checkout CI run, empty HOME, 8 min 53 s: every step passed (rc 0)"
+E1,hpb_part,antenna repair (7_antenna),20addf9,0.059,0.000,0.061,0,0,,"metal-only stage on the release database: 4 nets routed again, Metal4 jumper beside A_DIN[7] (pair 1 bank 1), A_ADDR[4] and A_ADDR[6] (pair 0 bank 0), Metal5 run to u_histogram/_2597_/A; 0 router violations, 45,323 instances unchanged, netlist and LEF equal to the release's; check_antennas highest ratio of the four 199.4 -> 24.7 of 200 (antenna-margin passes at 10%); the stricter copy of the kit's deck reports none of them"
+S10,hpb_part_eco,sign-off (record),20addf9,0.083,,0.061,0,0,286124,"signoff run --record on the working build: SIGNOFF PASS, 30 checks; frozen 0 changes (4 nets rerouted), the kit's antenna deck (own/antenna) clean; runs/signoff.csv rows written"
+S11,hpb_top,sign-off (record),cf28317,0.224,,0.056,0,0,501487,"signoff run --record with the repaired partition's views and GDS merged: SIGNOFF PASS, 30 checks, levels on S10; own/antenna clean on the merged GDS (drc 1,157 s); power 149.448 mW"
+H1,both,hand-off (trial),71ad71f,,,,,,,"make handoff (431 s) with per-mode corrected Liberty views from the repaired partition, make compare-views (216 s): PASS, no view more than 0.05 ps optimistic at any port group, corner and mode; test-own-checks and test-handoff pass"
+C6,both,test (CI),a2471c9,,,,,,,"clean-checkout CI run, empty HOME, 9 min 17 s: every step passed (rc 0)"
+SO4b,both,make signoff (1.0 stages prebuilt),a2471c9,0.083,,0.056,0,0,,"clean clone whose build/ held the release 1.0 stages made there from ad4aad9 (same stage inputs): make signoff SIGNOFF_CORES=4, every step passed in 45 min 12 s; SIGNOFF PASS with --release at hpb_part (30), hpb_part_eco (31) and hpb_top (31); repaired DEF equal to E1's"
+SO4,both,make signoff (release 1.1),a2471c9,0.083,,0.056,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 8 sign-off cores: every step passed in 125 min 27 s; signoff run --release: SIGNOFF PASS at hpb_part (30 checks), hpb_part_eco (31) and hpb_top (31), nothing pending, the kit's antenna deck clean on all three GDS files; every own check passes (antenna margin among them); make handoff from the repaired partition passes; make compare-views passes on 145 rows, no port over 0.05 ps optimistic; figures equal to runs/signoff.csv; DEF and netlists equal to E1, S10 and S11"
