@@ -72,3 +72,4 @@ H1,both,hand-off (trial),71ad71f,,,,,,,"make handoff (431 s) with per-mode corre
 C6,both,test (CI),a2471c9,,,,,,,"clean-checkout CI run, empty HOME, 9 min 17 s: every step passed (rc 0)"
 SO4b,both,make signoff (1.0 stages prebuilt),a2471c9,0.083,,0.056,0,0,,"clean clone whose build/ held the release 1.0 stages made there from ad4aad9 (same stage inputs): make signoff SIGNOFF_CORES=4, every step passed in 45 min 12 s; SIGNOFF PASS with --release at hpb_part (30), hpb_part_eco (31) and hpb_top (31); repaired DEF equal to E1's"
 SO4,both,make signoff (release 1.1),a2471c9,0.083,,0.056,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 8 sign-off cores: every step passed in 125 min 27 s; signoff run --release: SIGNOFF PASS at hpb_part (30 checks), hpb_part_eco (31) and hpb_top (31), nothing pending, the kit's antenna deck clean on all three GDS files; every own check passes (antenna margin among them); make handoff from the repaired partition passes; make compare-views passes on 145 rows, no port over 0.05 ps optimistic; figures equal to runs/signoff.csv; DEF and netlists equal to E1, S10 and S11"
+C7,both,test (CI),4c9eef9,,,,,,,"clean-checkout CI run, empty HOME, 8 min 23 s: every step passed (rc 0)"

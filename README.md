@@ -152,7 +152,7 @@ approved-cell count and its check on a bad netlist, `signoff run --early`
 at both levels, the four-state reset simulation, the reset-phase
 testbench of the readout FIFO and the scan shift simulation, each own
 check with its test on a bad input. A clean checkout with an empty HOME
-ran it in 9 min 17 s (run C6, commit a2471c9).
+ran it in 8 min 23 s (run C7, commit 4c9eef9).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
