@@ -8,6 +8,7 @@
 module hpb_drain (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
 
     input  wire        drain_issue,
     output wire        drain_space,
@@ -43,7 +44,7 @@ module hpb_drain (
     // Word buffer
     // ----------------------------------------------------------------
 
-    reg [31:0] buffer_entry [0:3];
+    wire [127:0] entry_words;
     reg [1:0]  write_pointer;
     reg [1:0]  read_pointer;
     reg [2:0]  buffer_count;
@@ -69,11 +70,34 @@ module hpb_drain (
         end
     end
 
-    always @(posedge clk) begin
-        if (word_push) begin
-            buffer_entry[write_pointer] <= word_data;
+    // Each entry has its own clock gate, enabled in the cycle that writes
+    // it, so an entry is clocked only when it is loaded. The test enable
+    // opens every gate in shift and in test mode.
+    genvar i;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_buffer_entry
+            localparam [1:0] INDEX = i;
+
+            wire       entry_clock;
+            reg [31:0] entry;
+
+            hpb_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (word_push & (write_pointer == INDEX)),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                entry <= word_data;
+            end
+
+            assign entry_words[i * 32 +: 32] = entry;
         end
-    end
+    endgenerate
+
+    wire [31:0] head = entry_words[read_pointer * 32 +: 32];
 
     // ----------------------------------------------------------------
     // Output and skid registers
@@ -100,10 +124,10 @@ module hpb_drain (
 
     always @(posedge clk) begin
         if (output_free) begin
-            output_data <= skid_valid ? skid_data : buffer_entry[read_pointer];
+            output_data <= skid_valid ? skid_data : head;
         end
         if (move) begin
-            skid_data <= buffer_entry[read_pointer];
+            skid_data <= head;
         end
     end
 

@@ -65,6 +65,7 @@ module hpb_part (
     hpb_part_intake u_intake (
         .clk               (clk_core),
         .rst_n             (part_rst_n),
+        .test_enable       (gate_bypass),
         .q_valid           (q_valid),
         .q_ready           (q_ready),
         .q_data            (q_data),
@@ -172,6 +173,7 @@ module hpb_part (
     hpb_drain u_drain (
         .clk         (clk_core),
         .rst_n       (part_rst_n),
+        .test_enable (gate_bypass),
         .drain_issue (drain_issue),
         .drain_space (drain_space),
         .word_push   (word_push),

@@ -8,6 +8,7 @@
 module hpb_part_intake (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
 
     input  wire        q_valid,
     output wire        q_ready,
@@ -58,13 +59,13 @@ module hpb_part_intake (
     // Skid FIFO
     // ----------------------------------------------------------------
 
-    reg [49:0] fifo_entry [0:3];
+    wire [199:0] entry_words;
     reg [1:0]  write_pointer;
     reg [1:0]  read_pointer;
     reg [2:0]  fifo_count;
     reg        drain_busy;
 
-    wire [49:0] head       = fifo_entry[read_pointer];
+    wire [49:0] head       = entry_words[read_pointer * 50 +: 50];
     wire        head_valid = (fifo_count != 3'd0);
     wire [1:0]  head_kind  = head[49:48];
 
@@ -96,11 +97,32 @@ module hpb_part_intake (
         end
     end
 
-    always @(posedge clk) begin
-        if (input_valid) begin
-            fifo_entry[write_pointer] <= input_data;
+    // Each entry has its own clock gate, enabled in the cycle that writes
+    // it, so an entry is clocked only when it is loaded. The test enable
+    // opens every gate in shift and in test mode.
+    genvar i;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_fifo_entry
+            localparam [1:0] INDEX = i;
+
+            wire       entry_clock;
+            reg [49:0] entry;
+
+            hpb_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (input_valid & (write_pointer == INDEX)),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                entry <= input_data;
+            end
+
+            assign entry_words[i * 50 +: 50] = entry;
         end
-    end
+    endgenerate
 
     // ----------------------------------------------------------------
     // Drain interlock

@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // hpb_queue.v
-// Partition queue, two writes and one read
+// Partition queue, two writes and one read, an entry a clock gate
 // ------------------------------------------------------------------
 
 `default_nettype none
@@ -10,6 +10,7 @@ module hpb_queue #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
 
     // Writes from the dispatch
     input  wire        write_a,
@@ -33,7 +34,8 @@ module hpb_queue #(
     localparam [POINTER_BITS:0]   FULL_COUNT = QUEUE_DEPTH[POINTER_BITS:0];
     localparam [POINTER_BITS:0]   NEAR_FULL  = LAST[POINTER_BITS:0];
 
-    reg [49:0] entries [0:QUEUE_DEPTH-1];
+    // Entry registers, QUEUE_DEPTH words of 50 bits side by side
+    wire [50*QUEUE_DEPTH-1:0] entry_words;
 
     reg [POINTER_BITS-1:0] write_pointer;
     reg [POINTER_BITS-1:0] read_pointer;
@@ -41,7 +43,7 @@ module hpb_queue #(
 
     wire pop = q_valid & q_ready;
 
-    assign q_data = entries[read_pointer];
+    assign q_data = entry_words[read_pointer * 50 +: 50];
 
     // ============================================================
     // Space in this cycle
@@ -64,20 +66,34 @@ module hpb_queue #(
     wire [POINTER_BITS-1:0] write_pointer_two = (write_pointer_one == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : write_pointer_one + 1'b1;
     wire [POINTER_BITS-1:0] read_pointer_one  = (read_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
 
+    // Each entry has its own clock gate, enabled in exactly the cycle that
+    // writes it, so an entry register is clocked only when it is loaded and
+    // needs no hold multiplexer. A configuration entry is written into all
+    // four queues in one cycle, so up to four gates, one a queue, open
+    // together. The test enable opens every gate in shift.
     genvar i;
 
     generate
         for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin : g_entry
             localparam [POINTER_BITS-1:0] INDEX = i;
 
-            always @(posedge clk) begin
-                if (write_first && (write_pointer == INDEX)) begin
-                    entries[i] <= first_entry;
-                end
-                if (write_second && (write_pointer_one == INDEX)) begin
-                    entries[i] <= entry_b;
-                end
+            wire load_first  = write_first & (write_pointer == INDEX);
+            wire load_second = write_second & (write_pointer_one == INDEX);
+            wire entry_clock;
+            reg  [49:0] entry;
+
+            hpb_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load_first | load_second),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                entry <= load_second ? entry_b : first_entry;
             end
+
+            assign entry_words[i * 50 +: 50] = entry;
         end
     endgenerate
 

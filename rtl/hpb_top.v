@@ -251,65 +251,69 @@ module hpb_top #(
     hpb_queue #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_queue0 (
-        .clk       (clk_core),
-        .rst_n     (core_rst_n),
-        .write_a   (write_a[0]),
-        .write_b   (write_b[0]),
-        .entry_a   (head_entry_a),
-        .entry_b   (head_entry_b),
-        .space_one (space_one[0]),
-        .space_two (space_two[0]),
-        .q_valid   (q_valid[0]),
-        .q_ready   (q_ready[0]),
-        .q_data    (q_data0)
+        .clk         (clk_core),
+        .rst_n       (core_rst_n),
+        .test_enable (scan_en),
+        .write_a     (write_a[0]),
+        .write_b     (write_b[0]),
+        .entry_a     (head_entry_a),
+        .entry_b     (head_entry_b),
+        .space_one   (space_one[0]),
+        .space_two   (space_two[0]),
+        .q_valid     (q_valid[0]),
+        .q_ready     (q_ready[0]),
+        .q_data      (q_data0)
     );
 
     hpb_queue #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_queue1 (
-        .clk       (clk_core),
-        .rst_n     (core_rst_n),
-        .write_a   (write_a[1]),
-        .write_b   (write_b[1]),
-        .entry_a   (head_entry_a),
-        .entry_b   (head_entry_b),
-        .space_one (space_one[1]),
-        .space_two (space_two[1]),
-        .q_valid   (q_valid[1]),
-        .q_ready   (q_ready[1]),
-        .q_data    (q_data1)
+        .clk         (clk_core),
+        .rst_n       (core_rst_n),
+        .test_enable (scan_en),
+        .write_a     (write_a[1]),
+        .write_b     (write_b[1]),
+        .entry_a     (head_entry_a),
+        .entry_b     (head_entry_b),
+        .space_one   (space_one[1]),
+        .space_two   (space_two[1]),
+        .q_valid     (q_valid[1]),
+        .q_ready     (q_ready[1]),
+        .q_data      (q_data1)
     );
 
     hpb_queue #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_queue2 (
-        .clk       (clk_core),
-        .rst_n     (core_rst_n),
-        .write_a   (write_a[2]),
-        .write_b   (write_b[2]),
-        .entry_a   (head_entry_a),
-        .entry_b   (head_entry_b),
-        .space_one (space_one[2]),
-        .space_two (space_two[2]),
-        .q_valid   (q_valid[2]),
-        .q_ready   (q_ready[2]),
-        .q_data    (q_data2)
+        .clk         (clk_core),
+        .rst_n       (core_rst_n),
+        .test_enable (scan_en),
+        .write_a     (write_a[2]),
+        .write_b     (write_b[2]),
+        .entry_a     (head_entry_a),
+        .entry_b     (head_entry_b),
+        .space_one   (space_one[2]),
+        .space_two   (space_two[2]),
+        .q_valid     (q_valid[2]),
+        .q_ready     (q_ready[2]),
+        .q_data      (q_data2)
     );
 
     hpb_queue #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_queue3 (
-        .clk       (clk_core),
-        .rst_n     (core_rst_n),
-        .write_a   (write_a[3]),
-        .write_b   (write_b[3]),
-        .entry_a   (head_entry_a),
-        .entry_b   (head_entry_b),
-        .space_one (space_one[3]),
-        .space_two (space_two[3]),
-        .q_valid   (q_valid[3]),
-        .q_ready   (q_ready[3]),
-        .q_data    (q_data3)
+        .clk         (clk_core),
+        .rst_n       (core_rst_n),
+        .test_enable (scan_en),
+        .write_a     (write_a[3]),
+        .write_b     (write_b[3]),
+        .entry_a     (head_entry_a),
+        .entry_b     (head_entry_b),
+        .space_one   (space_one[3]),
+        .space_two   (space_two[3]),
+        .q_valid     (q_valid[3]),
+        .q_ready     (q_ready[3]),
+        .q_data      (q_data3)
     );
 
     // ============================================================
