@@ -16,7 +16,6 @@ include flow/flow.mk
 include flow/flow_top.mk
 include flow/flow_back.mk
 include flow/flow_back_top.mk
-include flow/flow_eco.mk
 include tests/tests.mk
 include scripts/checks.mk
 include scripts/handoff.mk
@@ -76,8 +75,8 @@ pictures:
 # level, then the project's own checks on the final netlists. Each step runs
 # even when an earlier one failed, and the target fails at the end if any
 # did. It takes hours and runs outside CI.
-SIGNOFF_STEPS = gds-part signoff-part antenna-part gds-part-eco signoff-part-eco views-final views-part-eco \
-    gds-top gds-top-eco views-top signoff-top \
+SIGNOFF_STEPS = gds-part signoff-part views-final \
+    gds-top views-top signoff-top \
     flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock antenna-margin \
     ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final xprop count-final handoff compare-views excerpts
 SIGNOFF_RUN  ?= make-signoff
@@ -93,12 +92,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-.PHONY: signoff-part signoff-part-eco signoff-top views-final scan-shift-final count-final
+.PHONY: signoff-part signoff-top views-final scan-shift-final count-final
 signoff-part:
 	signoff run signoff/hpb_part.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_part.full
-
-signoff-part-eco:
-	signoff run signoff/hpb_part_eco.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_part_eco.full
 
 signoff-top:
 	signoff run signoff/hpb_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_top.full

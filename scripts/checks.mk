@@ -30,8 +30,7 @@ test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-s
 
 # ================================================================== inputs
 
-# The partition as delivered is the antenna repair of the release database
-PART_SIGNOFF ?= $(HPB_ROOT)/build/signoff/hpb_part_eco.full
+PART_SIGNOFF ?= $(HPB_ROOT)/build/signoff/hpb_part.full
 TOP_SIGNOFF  ?= $(HPB_ROOT)/build/signoff/hpb_top.full
 
 # Latest stage database of each level
@@ -175,8 +174,8 @@ ir-sum:
 # ================================================================== TopMetal2 spacing
 
 # The final GDS of each level, or a DEF of its latest database until then
-TM2_TOP_LAYOUT  ?= $(firstword $(wildcard $(HPB_ROOT)/build/hpb_top_eco/6_final.gds $(HPB_ROOT)/build/hpb_top/6_final.gds) $(TOP_EXPORT).def)
-TM2_PART_LAYOUT ?= $(firstword $(wildcard $(HPB_ROOT)/build/hpb_part_eco/6_final.gds $(HPB_ROOT)/build/hpb_part/6_final.gds) $(PART_EXPORT).def)
+TM2_TOP_LAYOUT  ?= $(firstword $(wildcard $(HPB_ROOT)/build/hpb_top/6_final.gds) $(TOP_EXPORT).def)
+TM2_PART_LAYOUT ?= $(firstword $(wildcard $(HPB_ROOT)/build/hpb_part/6_final.gds) $(PART_EXPORT).def)
 TM2_LEFS ?= $(CHECK_KIT)/lef/sg13g2_tech.lef $(CHECK_KIT)/lef/sg13g2_stdcell.lef \
             $(CHECK_SRAMS)/lef/$(TABLE_SRAM).lef $(CHECK_SRAMS)/lef/$(BANK_SRAM).lef \
             $(HPB_ROOT)/build/hpb_part/views/hpb_part.lef

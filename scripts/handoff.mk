@@ -33,17 +33,15 @@ HANDOFF_SRAM_fast   = fast_1p32V_m55C
 HANDOFF_LEVELS = hpb_part hpb_top
 HANDOFF_MACROS = 'RM_IHPSG13_*' hpb_part
 
-# The partition is delivered as repaired for antennas (flow/flow_eco.mk),
-# and the top's GDS holds that partition merged.
-handoff_db_hpb_part      = $(HPB_ROOT)/build/hpb_part_eco/6_final.odb
-handoff_gds_hpb_part     = $(HPB_ROOT)/build/hpb_part_eco/6_final.gds
-handoff_views_hpb_part   = $(HPB_ROOT)/build/hpb_part_eco/views
+handoff_db_hpb_part      = $(HPB_ROOT)/build/hpb_part/6_final.odb
+handoff_gds_hpb_part     = $(HPB_ROOT)/build/hpb_part/6_final.gds
+handoff_views_hpb_part   = $(HPB_ROOT)/build/hpb_part/views
 handoff_signoff_hpb_part = $(PART_SIGNOFF)
 handoff_sdc_hpb_part     = $(HPB_ROOT)/flow/constraints/hpb_part.sdc
 handoff_groups_hpb_part  = queue {q_*} drain {dr_*}
 
 handoff_db_hpb_top       = $(HPB_ROOT)/build/hpb_top/6_final.odb
-handoff_gds_hpb_top      = $(HPB_ROOT)/build/hpb_top_eco/6_final.gds
+handoff_gds_hpb_top      = $(HPB_ROOT)/build/hpb_top/6_final.gds
 handoff_views_hpb_top    = $(HPB_ROOT)/build/hpb_top/views
 handoff_signoff_hpb_top  = $(TOP_SIGNOFF)
 handoff_sdc_hpb_top      = $(HPB_ROOT)/flow/constraints/hpb_top.sdc

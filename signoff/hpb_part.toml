@@ -47,3 +47,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ---------------------------------------------------------------- power
+# Clock network at test=workload, typical, release 1.2 (1.1: 9.42 mW)
+[[goal]]
+figure = "clock_power_mw"
+max    = 6.0

@@ -12,19 +12,17 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The hardened partition after its antenna repair, by the views of its own
-# flow
+# The hardened partition, by the views of its own flow
 [[macro]]
 name = "hpb_part"
-lef  = "build/hpb_part_eco/views/hpb_part.lef"
-lib  = { slow = "build/hpb_part_eco/views/hpb_part_slow.lib", typical = "build/hpb_part_eco/views/hpb_part_typ.lib", fast = "build/hpb_part_eco/views/hpb_part_fast.lib" }
-gds  = "build/hpb_part_eco/6_final.gds"
+lef  = "build/hpb_part/views/hpb_part.lef"
+lib  = { slow = "build/hpb_part/views/hpb_part_slow.lib", typical = "build/hpb_part/views/hpb_part_typ.lib", fast = "build/hpb_part/views/hpb_part_fast.lib" }
+gds  = "build/hpb_part/6_final.gds"
 
-# The release database, streamed with the repaired partition merged
 [files]
 synth = "build/hpb_top/1_synth.v"
 odb   = "build/hpb_top/6_final.odb"
-gds   = "build/hpb_top_eco/6_final.gds"
+gds   = "build/hpb_top/6_final.gds"
 
 # ---------------------------------------------------------------- decks
 # The kit's antenna deck, run as installed, on the final GDS
@@ -92,3 +90,14 @@ reason = "flush request and acknowledge, each a single state flop, into two-flop
 scheme = "qualified"
 from   = ["u_readout_fifo.entries"]
 reason = "a FIFO word is written a cycle before the Gray write pointer publishes it, and is read only behind the synchronized pointer"
+
+# ---------------------------------------------------------------- power
+# Block and top clock network at test=workload, typical, release 1.2
+# (1.1: 149.45 mW and 21.77 mW)
+[[goal]]
+figure = "power_mw"
+max    = 128.0
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 12.0
