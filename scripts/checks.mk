@@ -20,13 +20,13 @@ BANK_SRAM   = RM_IHPSG13_2P_512x32_c2_bm_bist
 
 .PHONY: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 .PHONY: own-checks test-own-checks test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing
-.PHONY: test-bank-clock excerpts test-excerpts antenna-margin test-antenna-margin
+.PHONY: test-bank-clock excerpts test-excerpts antenna-margin test-antenna-margin clock-spread test-clock-spread
 
 own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock \
-    antenna-margin
+    clock-spread antenna-margin
 
 test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock \
-    test-excerpts test-antenna-margin test-compare-views
+    test-clock-spread test-excerpts test-antenna-margin test-compare-views
 
 # ================================================================== inputs
 
@@ -138,6 +138,25 @@ bank-clock:
 	    grep -E '^bank|^  |^Error' $(CHECK_DIR)/bank_clock_$(corner).log || status=1;) \
 	exit $$status
 
+# ================================================================== register clock spread
+
+CLOCK_SPREAD_LIMIT   ?= 0.5
+CLOCK_SPREAD_LIBERTY ?= $(BANK_LIBERTY_slow)
+CLOCK_SPREAD_RESULT   = grep -E '^(register|  |earliest|latest|clock_spread)|^Error'
+
+# clock_spread EXTRA,LOG
+define clock_spread
+env SPREAD_NETLIST=$(PART_SIGNOFF)/layout/final.v SPREAD_SPEF=$(PART_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_slow).spef \
+    SPREAD_LIBERTY="$(CLOCK_SPREAD_LIBERTY)" SPREAD_SDC=$(HPB_ROOT)/flow/constraints/hpb_part.sdc \
+    SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) SPREAD_EXTRA=$(1) \
+    sta -no_init -exit $(HPB_ROOT)/scripts/clock_spread.tcl >$(2) 2>&1
+endef
+
+clock-spread:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; $(call clock_spread,,$(CHECK_DIR)/clock_spread.log) || status=1; \
+	    $(CLOCK_SPREAD_RESULT) $(CHECK_DIR)/clock_spread.log || status=1; exit $$status
+
 # ================================================================== hold buffers
 
 HOLD_PART_DB ?= $(CHECK_PART_DB)
@@ -197,35 +216,40 @@ tm2-spacing-part: $(TM2_PART_LAYOUT)
 
 # ================================================================== antenna margin
 
-# The nets of the antenna repair keep 10% below every required ratio, as
-# check_antennas computes them. The release database, before the repair,
-# must fail it.
-ANTENNA_NETS   ?= $(HPB_ROOT)/flow/hpb_part/antenna_nets.txt
-ANTENNA_MARGIN ?= 10
-ANTENNA_DB     ?= $(HPB_ROOT)/build/hpb_part_eco/6_final.odb
+# Every net of each level's routed database keeps ANTENNA_MARGIN percent
+# below each required ratio that check_antennas computes. At the top the
+# partition's pins count through the antenna areas of its LEF.
+ANTENNA_MARGIN   ?= 10
+ANTENNA_PART_DB  ?= $(HPB_ROOT)/build/hpb_part/6_final.odb
+ANTENNA_TOP_DB   ?= $(HPB_ROOT)/build/hpb_top/6_final.odb
+ANTENNA_PART_LEF ?= $(HPB_ROOT)/build/hpb_part/views/hpb_part.lef
+ANTENNA_THREADS  ?= 2
+ANTENNA_TIMEOUT  ?= 600
+ANTENNA_CHECK     = python3 $(HPB_ROOT)/scripts/antenna_margin.py --margin $(ANTENNA_MARGIN)
 
-# antenna_margin DATABASE,REPORT
-define antenna_margin
-@mkdir -p $(dir $(2))
-@env ANTENNA_DB=$(1) ANTENNA_NETS=$(ANTENNA_NETS) ANTENNA_REPORT=$(2) \
-    openroad -no_init -threads 1 -exit $(HPB_ROOT)/scripts/antenna_margin.tcl >$(basename $(2)).log 2>&1 || \
-    { tail -5 $(basename $(2)).log; exit 1; }
+# antenna_ratios DATABASE,PARTITION,STEM
+define antenna_ratios
+env ANTENNA_DB=$(1) ANTENNA_PARTITION=$(2) ANTENNA_REPORT=$(3).rpt ANTENNA_NETS=$(3).nets \
+    timeout $(ANTENNA_TIMEOUT) openroad -no_init -threads $(ANTENNA_THREADS) -exit $(HPB_ROOT)/scripts/antenna_margin.tcl \
+    >$(3).log 2>&1 || { tail -5 $(3).log; echo "antenna_margin: cannot run, see $(3).log"; false; }
 endef
 
-antenna-margin:
-	$(call antenna_margin,$(ANTENNA_DB),$(CHECK_DIR)/antenna_margin.rpt)
-	@python3 $(HPB_ROOT)/scripts/antenna_margin.py --report $(CHECK_DIR)/antenna_margin.rpt \
-	    --nets $(ANTENNA_NETS) --margin $(ANTENNA_MARGIN) | tee $(CHECK_DIR)/antenna_margin.txt
+ANTENNA_PART = $(CHECK_DIR)/antenna_margin_part
+ANTENNA_TOP  = $(CHECK_DIR)/antenna_margin_top
 
-test-antenna-margin:
-	$(call antenna_margin,$(HPB_ROOT)/build/hpb_part/6_final.odb,$(CHECK_DIR)/tests/antenna_margin.rpt)
-	@if python3 $(HPB_ROOT)/scripts/antenna_margin.py --report $(CHECK_DIR)/tests/antenna_margin.rpt \
-	        --nets $(ANTENNA_NETS) --margin $(ANTENNA_MARGIN) >$(CHECK_DIR)/tests/antenna_margin.txt; then \
-	    cat $(CHECK_DIR)/tests/antenna_margin.txt; echo "antenna_margin passed the release database"; exit 1; fi
-	@cat $(CHECK_DIR)/tests/antenna_margin.txt
-	@grep -q 'net2746 on Metal2: 188.69 against 200.00' $(CHECK_DIR)/tests/antenna_margin.txt
-	@grep -q '_0705_ on Metal3: 199.40 against 200.00' $(CHECK_DIR)/tests/antenna_margin.txt
-	@echo "antenna_margin failed on the release database, as expected"
+antenna-margin:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(ANTENNA_PART).* $(ANTENNA_TOP).*
+	@status=0; \
+	{ $(call antenna_ratios,$(ANTENNA_PART_DB),,$(ANTENNA_PART)) && \
+	  $(ANTENNA_CHECK) --level hpb_part --report $(ANTENNA_PART).rpt --nets $(ANTENNA_PART).nets \
+	      --table $(ANTENNA_PART).table >$(ANTENNA_PART).txt; } || status=1; \
+	cat $(ANTENNA_PART).txt 2>/dev/null || true; \
+	{ $(call antenna_ratios,$(ANTENNA_TOP_DB),hpb_part,$(ANTENNA_TOP)) && \
+	  $(ANTENNA_CHECK) --level hpb_top --report $(ANTENNA_TOP).rpt --nets $(ANTENNA_TOP).nets \
+	      --table $(ANTENNA_TOP).table --partition hpb_part --lef $(ANTENNA_PART_LEF) >$(ANTENNA_TOP).txt; } || status=1; \
+	cat $(ANTENNA_TOP).txt 2>/dev/null || true; \
+	exit $$status
 
 # ================================================================== report excerpts
 
@@ -349,6 +373,56 @@ test-bank-clock:
 	@grep -qE 'g_pair\[1\]\.g_bank\[0\]\.u_ram/u_macro .* FAIL$$' $(CHECK_DIR)/tests/bank_clock.log || \
 	    { echo "pair 1 bank 0 did not fail"; exit 1; }
 	@echo "bank_clock failed on the late bank, as expected"
+
+# The 32 dr_data registers clocked 0.6 ns late must fail with one of them
+# as the latest pin, and a clock buffer that passes no clock must fail.
+test-clock-spread:
+	@mkdir -p $(CHECK_DIR)/tests
+	@if $(call clock_spread,$(CHECK_CASES)/clock_spread_late.tcl,$(CHECK_DIR)/tests/clock_spread_late.log); then \
+	    cat $(CHECK_DIR)/tests/clock_spread_late.log; echo "clock_spread passed registers clocked 0.6 ns late"; exit 1; fi
+	@$(CLOCK_SPREAD_RESULT) $(CHECK_DIR)/tests/clock_spread_late.log
+	@grep -qE '^clock_spread: [0-9.]+ ns over [0-9]+ register clock pins, .*: FAIL$$' $(CHECK_DIR)/tests/clock_spread_late.log
+	@grep -qE '^latest +[0-9.]+ ns +u_drain/output_data\[[0-9]+\][^ ]*/CLK$$' $(CHECK_DIR)/tests/clock_spread_late.log || \
+	    { echo "the latest pin is not a dr_data register"; exit 1; }
+	@if $(call clock_spread,$(CHECK_CASES)/clock_spread_unclocked.tcl,$(CHECK_DIR)/tests/clock_spread_unclocked.log); then \
+	    cat $(CHECK_DIR)/tests/clock_spread_unclocked.log; echo "clock_spread passed registers without a clock"; exit 1; fi
+	@$(CLOCK_SPREAD_RESULT) $(CHECK_DIR)/tests/clock_spread_unclocked.log
+	@grep -qE '^  no clock arrival at u_drain/output_data\[0\]' $(CHECK_DIR)/tests/clock_spread_unclocked.log
+	@grep -qE '^clock_spread: FAIL, [0-9]+ register clock pins without an arrival$$' $(CHECK_DIR)/tests/clock_spread_unclocked.log
+	@echo "clock_spread failed on the late and the unclocked registers, as expected"
+
+# A copy of the partition's database with a 170 um wire on a probe buffer,
+# the top's ratios read against a LEF whose q_valid has lost its gate area,
+# and a partition report cut after 5,000 nets must each fail.
+ANTENNA_TEST = $(CHECK_DIR)/tests/antenna
+
+test-antenna-margin:
+	@rm -rf $(ANTENNA_TEST)
+	@mkdir -p $(ANTENNA_TEST)
+	@env ANTENNA_DB=$(ANTENNA_PART_DB) ANTENNA_BAD_DB=$(ANTENNA_TEST)/long_wire.odb \
+	    openroad -no_init -threads 1 -exit $(CHECK_CASES)/antenna_long_wire.tcl >$(ANTENNA_TEST)/long_wire_db.log 2>&1 || \
+	    { tail -5 $(ANTENNA_TEST)/long_wire_db.log; exit 1; }
+	@$(call antenna_ratios,$(ANTENNA_TEST)/long_wire.odb,,$(ANTENNA_TEST)/long_wire)
+	@if $(ANTENNA_CHECK) --level hpb_part --report $(ANTENNA_TEST)/long_wire.rpt --nets $(ANTENNA_TEST)/long_wire.nets \
+	        >$(ANTENNA_TEST)/long_wire.txt; then \
+	    cat $(ANTENNA_TEST)/long_wire.txt; echo "antenna_margin passed a 170 um wire"; exit 1; fi
+	@grep -E '^antenna_margin.*(antenna_probe|FAIL)' $(ANTENNA_TEST)/long_wire.txt
+	@grep -qE '^antenna_margin: antenna_probe on Metal2: 1[89][0-9]\.[0-9]+ against 200\.00 ' $(ANTENNA_TEST)/long_wire.txt || \
+	    { echo "the probe's wire was not found"; exit 1; }
+	@$(call antenna_ratios,$(ANTENNA_TOP_DB),hpb_part,$(ANTENNA_TEST)/top)
+	@sed '/^  PIN q_valid$$/,/^  END q_valid$$/{/ANTENNAGATEAREA/d}' $(ANTENNA_PART_LEF) >$(ANTENNA_TEST)/no_gate_area.lef
+	@if $(ANTENNA_CHECK) --level hpb_top --report $(ANTENNA_TEST)/top.rpt --nets $(ANTENNA_TEST)/top.nets \
+	        --partition hpb_part --lef $(ANTENNA_TEST)/no_gate_area.lef >$(ANTENNA_TEST)/no_gate_area.txt; then \
+	    cat $(ANTENNA_TEST)/no_gate_area.txt; echo "antenna_margin passed a partition pin without gate area"; exit 1; fi
+	@grep -E '^antenna_margin.*(q_valid|FAIL)' $(ANTENNA_TEST)/no_gate_area.txt
+	@grep -qE '^antenna_margin: pin q_valid of hpb_part has no ANTENNAGATEAREA' $(ANTENNA_TEST)/no_gate_area.txt
+	@awk '/^Net:/ && ++nets > 5000 { exit } { print }' $(ANTENNA_TEST)/long_wire.rpt >$(ANTENNA_TEST)/cut.rpt
+	@if $(ANTENNA_CHECK) --level hpb_part --report $(ANTENNA_TEST)/cut.rpt --nets $(ANTENNA_TEST)/long_wire.nets \
+	        --margin 0 >$(ANTENNA_TEST)/cut.txt; then \
+	    cat $(ANTENNA_TEST)/cut.txt; echo "antenna_margin passed a report cut short"; exit 1; fi
+	@grep -E '^antenna_margin.*(no section|FAIL)' $(ANTENNA_TEST)/cut.txt
+	@grep -qE '^antenna_margin: .* is routed but has no section in ' $(ANTENNA_TEST)/cut.txt
+	@echo "antenna_margin failed on the long wire, the missing gate area and the cut report, as expected"
 
 # A sign-off run without the report of its worst setup figure, one whose
 # hold figure is 0.01 ns off its reports, and flat timing without the
