@@ -5,7 +5,8 @@
 
 # Included after flow.mk, whose paths, stage runner and settings it uses.
 
-PART_BACK_SETUP = $(PART_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(FLOW_DIR)/scripts/back_part.tcl
+PART_BACK_SETUP = $(PART_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(FLOW_DIR)/scripts/back_part.tcl \
+                  $(FLOW_DIR)/scripts/antenna_rounds.tcl
 
 .PHONY: cts-part repair-part groute-part route-part eco-part eco2-part sram-part clock-part eco3-part final-part gds-part
 
@@ -13,7 +14,8 @@ PART_BACK_SETUP = $(PART_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(FLOW_DIR)/sc
 
 cts-part: place-part
 	@$(STAGE) $(PART_DIR)/4_1_cts.odb $(PART_DIR)/logs/4_1_cts.log \
-	    $(PART_DIR)/3_3_place.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/cts_part.tcl -- \
+	    $(PART_DIR)/3_3_place.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/cts_part.tcl \
+	    $(FLOW_DIR)/scripts/clock_plan.tcl -- \
 	    env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/cts_part.tcl
 	@sed -n '/^clock summary/,/^$$/p' $(PART_DIR)/logs/4_1_cts.log
 

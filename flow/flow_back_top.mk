@@ -10,7 +10,8 @@
 PART_PLACED := $(firstword $(wildcard $(PART_DIR)/6_final.odb $(PART_DIR)/4_2_repair.odb) $(PART_DIR)/3_3_place.odb)
 PART_SPEF   := $(if $(filter %/6_final.odb,$(PART_PLACED)),$(PART_DIR)/6_final)
 
-TOP_BACK_SETUP = $(TOP_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(TOP_SCRIPTS)/back_top.tcl
+TOP_BACK_SETUP = $(TOP_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(TOP_SCRIPTS)/back_top.tcl \
+                 $(TOP_SCRIPTS)/antenna_rounds.tcl
 TOP_BACK_ENV   = $(TOP_ENV) HPB_CLOCK_CELLS=$(CELLS_DIR)/clock_tree_cells.txt
 
 .PHONY: cts-top repair-top groute-top route-top eco-top eco2-top eco3-top sram-top final-top gds-top
@@ -19,7 +20,8 @@ TOP_BACK_ENV   = $(TOP_ENV) HPB_CLOCK_CELLS=$(CELLS_DIR)/clock_tree_cells.txt
 
 cts-top: place-top
 	@$(STAGE) $(TOP_DIR)/4_1_cts.odb $(TOP_DIR)/logs/4_1_cts.log \
-	    $(TOP_DIR)/3_3_place.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/cts_top.tcl -- \
+	    $(TOP_DIR)/3_3_place.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/cts_top.tcl \
+	    $(TOP_SCRIPTS)/clock_plan.tcl -- \
 	    env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/cts_top.tcl
 	@sed -n '/^clock summary/,/^end of clock summary/p' $(TOP_DIR)/logs/4_1_cts.log | grep -E '^(clock|  clk_|  u_)'
 

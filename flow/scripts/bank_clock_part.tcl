@@ -17,6 +17,7 @@
 source $::env(HPB_ROOT)/flow/scripts/setup.tcl
 source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
 source $::env(HPB_ROOT)/flow/scripts/extracted.tcl
+source [file join [file dirname [info script]] antenna_rounds.tcl]
 
 set margin       0.10
 set buffer_delay 0.10
@@ -222,12 +223,7 @@ set route_args [list -output_drc $report_dir/${stage_to}_drc.rpt -output_maze $b
     -droute_end_iter 64 -verbose 1]
 if {[dict size $touched]} {
     detailed_route {*}$route_args
-    set round 0
-    while {[check_antennas] && $round < 3} {
-        repair_antennas sg13g2_antennanp -iterations 1
-        detailed_route {*}$route_args
-        incr round
-    }
+    set round [antenna_rounds $route_args 10 3]
     puts "antenna rounds           $round"
 }
 check_antennas -report_file $report_dir/${stage_to}_antennas.rpt

@@ -13,12 +13,12 @@ estimate_parasitics -placement
 repair_clock_inverters
 
 # The Liberty fanout limit of 8 binds clock nets too, so no cluster holds
-# more than 8 sinks. Non-default rules stay off, since repair_timing
-# stopped on them (ODB-0445).
-set tree_buffers [lsearch -all -inline $clock_tree_cells sg13g2_buf_*]
+# more than 8 sinks. The builder's trunk is sg13g2_buf_16 and its leaves
+# sg13g2_buf_8; every buffer is then sized to its own load below.
+# Non-default rules stay off, since repair_timing stopped on them (ODB-0445).
 clock_tree_synthesis \
     -root_buf                     sg13g2_buf_16 \
-    -buf_list                     $tree_buffers \
+    -buf_list                     sg13g2_buf_8 \
     -sink_clustering_enable \
     -sink_clustering_size         8 \
     -sink_clustering_max_diameter 60 \
@@ -27,7 +27,16 @@ clock_tree_synthesis \
     -apply_ndr                    none
 
 set_propagated_clock [all_clocks]
+
+# ================================================================== tree plan
+
+source $::env(HPB_ROOT)/flow/scripts/clock_plan.tcl
+
+move_tree_off_macros 20
+detailed_placement
 estimate_parasitics -placement
+report_tree_cells "built"
+report_clock_summary "built, placement parasitics"
 
 # ================================================================== SRAM clock gates
 
@@ -122,6 +131,18 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
     }
 }
 estimate_parasitics -placement
+
+# ================================================================== tree sizes and balance
+
+# Sizes and balance at the slow corner. A slew of 0.25 ns there keeps the
+# register clock pins near 0.15 ns at typical; trunk nets keep 0.15 ns.
+tree_structure clk_core
+size_tree 0.25 0.15
+balance_tree 0.04 0.25 0.15 4
+trim_extremes 0.30 0.25 0.15 120
+detailed_placement
+estimate_parasitics -placement
+report_tree_cells "planned"
 
 # ================================================================== legalize
 

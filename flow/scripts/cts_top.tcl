@@ -27,13 +27,14 @@ estimate_parasitics -placement
 repair_clock_inverters
 
 # The Liberty fanout limit of 8 binds clock nets too. The trunk from the
-# south edge to the partition pins at the middle is buffered every 150 um.
-# Non-default rules stay off, since repair_timing stopped on them, and so
-# do dummy loads, for which the builder finds no master here (CTS-0118).
-set tree_buffers [lsearch -all -inline $clock_tree_cells sg13g2_buf_*]
+# south edge to the partition pins at the middle is buffered every 150 um
+# with sg13g2_buf_16 and the leaves are sg13g2_buf_8; every buffer is then
+# sized to its own load below. Non-default rules stay off, since
+# repair_timing stopped on them, and so do dummy loads, for which the
+# builder finds no master here (CTS-0118).
 clock_tree_synthesis \
     -root_buf                      sg13g2_buf_16 \
-    -buf_list                      $tree_buffers \
+    -buf_list                      sg13g2_buf_8 \
     -sink_clustering_enable \
     -sink_clustering_size          8 \
     -sink_clustering_max_diameter  60 \
@@ -44,7 +45,42 @@ clock_tree_synthesis \
     -apply_ndr                     none
 
 set_propagated_clock [all_clocks]
+
+# ================================================================== tree plan
+
+# Sizes and balance of clk_core at the slow corner. The queue entries'
+# gates are balanced to the other registers, ahead of the gate.
+source [file join [file dirname [info script]] clock_plan.tcl]
+
+move_tree_off_macros 6
+detailed_placement
 estimate_parasitics -placement
+report_tree_cells "built"
+tree_structure clk_core
+size_tree 0.25 0.12
+balance_tree 0.05 0.25 0.12 3
+trim_extremes 0.40 0.25 0.12 300
+
+# Each partition's registers are brought to the top registers' median,
+# the partition's pin leading it by the view's latency, with buffers ahead
+# of the pin.
+set inside [partition_latency]
+set arrivals [register_arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+foreach inst [instances_of hpb_part] {
+    set name [$inst getName]
+    set added 0
+    while {$added < 12 && [late_arrival [get_pins $name/clk_core]] + $inside < $median - 0.1} {
+        incr added
+        insert_tree_buffer $name clk_core clkbuf_${name}_$added
+        estimate_parasitics -placement
+    }
+    puts [format "partition %s: %d buffers ahead of clk_core, pin %.3f ns, registers %.3f ns to the top's %.3f ns" \
+        $name $added [late_arrival [get_pins $name/clk_core]] [expr {[late_arrival [get_pins $name/clk_core]] + $inside}] $median]
+}
+detailed_placement
+estimate_parasitics -placement
+report_tree_cells "planned"
 
 # ================================================================== table SRAM clocks
 

@@ -5,6 +5,7 @@
 
 source $::env(HPB_ROOT)/flow/scripts/setup.tcl
 source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
+source [file join [file dirname [info script]] antenna_rounds.tcl]
 load_stage 5_1_groute
 
 set route_args [list \
@@ -15,13 +16,8 @@ set route_args [list \
 
 detailed_route {*}$route_args
 
-# Each antenna round reroutes only the nets near new diodes
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route {*}$route_args
-    incr round
-}
+# Antenna repair to 10% below every required ratio
+set round [antenna_rounds $route_args 10 3]
 check_antennas -report_file $report_dir/5_2_antennas.rpt
 global_connect
 

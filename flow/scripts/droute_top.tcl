@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] load_top.tcl]
 source [file join [file dirname [info script]] back_top.tcl]
+source [file join [file dirname [info script]] antenna_rounds.tcl]
 load_top_stage 5_1_groute
 
 # The router takes the fourth thread that the top's runs may use.
@@ -18,13 +19,8 @@ set route_args [list \
 
 detailed_route {*}$route_args
 
-# Each antenna round reroutes only the nets near new diodes
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route {*}$route_args
-    incr round
-}
+# Antenna repair to 10% below every required ratio
+set round [antenna_rounds $route_args 10 3]
 check_antennas -report_file $report_dir/5_2_antennas.rpt
 puts "antenna rounds           $round"
 global_connect

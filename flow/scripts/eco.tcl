@@ -12,6 +12,8 @@
 # and then in detail, and repeats antenna repair as after the first route.
 # The margins cover what the flow's extraction leaves out against
 # sign-off's (its via resistances, and its own timer).
+source [file join [file dirname [info script]] antenna_rounds.tcl]
+
 proc eco_repair {drc_report maze_log port_buffers} {
     set block [ord::get_db_block]
 
@@ -68,11 +70,6 @@ proc eco_repair {drc_report maze_log port_buffers} {
 
     set route_args [list -output_drc $drc_report -output_maze $maze_log -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_args
-    set round 0
-    while {[check_antennas] && $round < 3} {
-        repair_antennas sg13g2_antennanp -iterations 1
-        detailed_route {*}$route_args
-        incr round
-    }
+    set round [antenna_rounds $route_args 10 3]
     puts "eco antenna rounds       $round"
 }

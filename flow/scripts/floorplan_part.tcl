@@ -113,6 +113,12 @@ if {$core_width - $column_block < $min_column} {
 }
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "derived core              %.2f x %.2f um" $core_width $core_height]
+
+# The outline is frozen at the derivation made at RTL freeze. A later RTL
+# with fewer cells keeps it, so the pins and the top's floorplan stay.
+set core_width  813.12
+set core_height 1496.88
 if {$core_height < $height_block + 2 * $row_height} {
     error "the outline leaves no logic bands between the banks"
 }

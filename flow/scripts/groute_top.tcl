@@ -41,7 +41,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion
 
 # ================================================================== antennas
 
-repair_antennas sg13g2_antennanp -iterations 5
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $report_dir/5_1_antennas.rpt
 global_connect

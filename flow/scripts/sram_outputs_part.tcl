@@ -15,6 +15,7 @@
 
 source $::env(HPB_ROOT)/flow/scripts/setup.tcl
 source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
+source [file join [file dirname [info script]] antenna_rounds.tcl]
 load_stage 5_4_eco
 
 set block [ord::get_db_block]
@@ -111,12 +112,7 @@ puts "nets rerouted            [dict size $touched]"
 set route_args [list -output_drc $report_dir/5_5_sram_drc.rpt -output_maze $build_dir/logs/5_5_maze.log \
     -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route {*}$route_args
-    incr round
-}
+set round [antenna_rounds $route_args 10 3]
 puts "antenna rounds           $round"
 check_antennas -report_file $report_dir/5_5_antennas.rpt
 global_connect

@@ -13,6 +13,7 @@
 
 source [file join [file dirname [info script]] load_top.tcl]
 source [file join [file dirname [info script]] back_top.tcl]
+source [file join [file dirname [info script]] antenna_rounds.tcl]
 load_top_stage 5_5_eco
 # The router takes the fourth thread that the top's runs may use.
 set_thread_count 4
@@ -119,12 +120,7 @@ puts "nets rerouted            [dict size $touched]"
 set route_args [list -output_drc $report_dir/5_6_sram_drc.rpt -output_maze $build_dir/logs/5_6_maze.log \
     -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route {*}$route_args
-    incr round
-}
+set round [antenna_rounds $route_args 10 3]
 puts "antenna rounds           $round"
 check_antennas -report_file $report_dir/5_6_antennas.rpt
 global_connect
