@@ -20,6 +20,7 @@ include tests/tests.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
+include scripts/power.mk
 
 # ---------------------------------------------------------------- model
 model-test:
