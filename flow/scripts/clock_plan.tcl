@@ -25,8 +25,23 @@ proc tree_buffers {{clock ""}} {
 
 # The builder puts branch points where the H-tree puts them, on the macros
 # too, and the legalizer then moves such a buffer to the nearest free row,
-# often hundreds of microns off its branch. Each one is moved instead to
-# the macro's nearer side in x, at the same height, before legalizing.
+# often hundreds of microns off its branch. Each one is moved instead to the
+# side of the macro, at the same height or column, nearest to its driver
+# and loads in sum, before legalizing.
+proc net_distance {inst x y} {
+    set total 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [[$other getInst] getLocation] other_x other_y
+            incr total [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        }
+    }
+    return $total
+}
+
 proc move_tree_off_macros {halo} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -42,20 +57,24 @@ proc move_tree_off_macros {halo} {
     set moved 0
     foreach inst [concat [tree_buffers] [get_clock_loads]] {
         lassign [$inst getLocation] x y
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
         foreach box $boxes {
             lassign $box x0 y0 x1 y1
             if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
-            set west [expr {$x0 - [[$inst getMaster] getWidth]}]
-            set east $x1
-            if {$west < [$core xMin]} {
-                set x $east
-            } elseif {$east >= [$core xMax]} {
-                set x $west
-            } else {
-                set x [expr {($x - $west < $east - $x) ? $west : $east}]
+            set best ""
+            foreach candidate [list [list [expr {$x0 - $width}] $y] [list $x1 $y] \
+                                    [list $x [expr {$y0 - $height}]] [list $x $y1]] {
+                lassign $candidate cx cy
+                if {$cx < [$core xMin] || $cx + $width > [$core xMax] || \
+                    $cy < [$core yMin] || $cy + $height > [$core yMax]} continue
+                set cost [net_distance $inst $cx $cy]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cx $cy] }
             }
-            $inst setLocation $x $y
-            incr moved
+            if {$best ne ""} {
+                $inst setLocation [lindex $best 1] [lindex $best 2]
+                incr moved
+            }
             break
         }
     }

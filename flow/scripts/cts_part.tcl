@@ -15,7 +15,9 @@ repair_clock_inverters
 # The Liberty fanout limit of 8 binds clock nets too, so no cluster holds
 # more than 8 sinks. The builder's trunk is sg13g2_buf_16 and its leaves
 # sg13g2_buf_8; every buffer is then sized to its own load below.
-# Non-default rules stay off, since repair_timing stopped on them (ODB-0445).
+# Non-default rules stay off, since repair_timing stopped on them (ODB-0445),
+# and so do dummy loads, which are drawn from cells below the tree's drive
+# of 4 and cost power that the balancing below does not need.
 clock_tree_synthesis \
     -root_buf                     sg13g2_buf_16 \
     -buf_list                     sg13g2_buf_8 \
@@ -24,6 +26,7 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers     200 \
     -repair_clock_nets \
+    -dont_use_dummy_load \
     -apply_ndr                    none
 
 set_propagated_clock [all_clocks]
