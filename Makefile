@@ -47,7 +47,7 @@ early-top: place-top
 
 ci: model-test bench-top bench-part test-count-unapproved ci-flow check-floorplan-part test-check-floorplan early-part \
     check-floorplan-top test-check-floorplan-top early-top \
-    xprop test-xprop reset-phase test-reset-phase scan-shift-part scan-shift-top test-scan-shift
+    xprop test-xprop reset-phase test-reset-phase gating test-gating scan-shift-part scan-shift-top test-scan-shift
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the records under runs/, from a level's database

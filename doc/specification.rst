@@ -292,10 +292,68 @@ partition is ready, at most 530 ``clk_core`` cycles after the release.
 ===============
 
 Clock gates use the one approved clock-gating cell, ``sg13g2_slgcp_1``,
-behind a wrapper. They gate the SRAM clocks of a bank pair in every cycle
-without an access to that pair, and every configuration register. The test
-enable of every gate is driven by ``scan_en`` (in the partitions by
-``scan_en`` or ``test_mode``), so all scan flops are clocked in shift.
+behind the wrapper ``hpb_clock_gate``. The cell latches its enable while
+the clock is low, so the enable must be settled at the gate's clock pin,
+which is earlier than the gated registers' clock pins by the gate and its
+subtree. The gated registers must reach the same insertion through their
+gate as their ungated neighbours, so that the paths out of them keep their
+skew. The test enable opens a gate whatever its enable, so every scan flop
+is clocked in shift.
+
+Every gate group is listed in the table below. The gate counts are for one
+instance of the level, so the partition's groups are present four times in
+the block.
+
+==================  =========  =====  ==============================  ============================  ================
+Group               Level      Gates  Enable                          Gated sinks                   Test enable
+==================  =========  =====  ==============================  ============================  ================
+Bank pair           partition  2      Read or write on either port    Both ports of the pair's two  ``scan_en`` or
+                                      of either bank of the pair      SRAMs (4 clock pins)          ``test_mode``
+View table          partition  4      View entry for this local       Cosine and sine of the        ``scan_en`` or
+                                      view, or reset asserted         view (32 flops a gate)        ``test_mode``
+TOF scale           partition  1      TOF scale entry, or reset       TOF scale (16 flops)          ``scan_en`` or
+                                      asserted                                                      ``test_mode``
+Intake FIFO entry   partition  4      Cycle that writes this entry    Skid FIFO entry (50 flops a   ``scan_en`` or
+                                                                      gate)                         ``test_mode``
+Drain buffer entry  partition  4      Cycle that writes this entry    Drained word entry (32 flops  ``scan_en`` or
+                                                                      a gate)                       ``test_mode``
+Slab window         top        1      Slab window slot                Ring sum minimum and          ``scan_en``
+                                                                      maximum, ring difference
+                                                                      maximum (23 flops)
+Queue entry         top        16     Cycle that writes this entry,   Queue entry (50 flops a       ``scan_en``
+                                      by either dispatch port         gate)
+==================  =========  =====  ==============================  ============================  ================
+
+Each partition therefore holds 15 gates, over its 4 SRAMs and 472 flops,
+and the top holds 17 gates over 823 flops, 77 gates in the block. The
+coordinate table SRAMs in the top are not gated.
+
+Each queue has one gate for each of its ``QUEUE_DEPTH`` entries (4, so 16
+entries and 800 flops over the four queues). The gate of entry i is enabled
+in exactly the cycle in which the queue's first write goes to entry i (the
+write pointer) or its second write goes to entry i (the write pointer plus
+one). At most two coincidences are written in a cycle, but a TOF scale or
+frame end entry is written into all four queues in the same cycle, so up to
+four queue entry gates, one in each queue, are enabled together. The intake
+FIFO and drain buffer entries of a partition are written one at a time, and
+the gate of entry i is enabled in the cycle that writes entry i at the
+write pointer. An entry register has no reset and no hold multiplexer. It
+is clocked only when it is loaded and keeps its value otherwise, so the
+entry gates change no behaviour at any port or at any register named in
+the Larvikite-HPB interface definition.
+
+The view table and TOF scale gates are also enabled while reset is
+asserted, so their reset values are loaded on a clock edge as well. The
+slab window gate is not, and its registers take their reset values from
+the asynchronous reset alone. A simulation that starts with the reset
+already asserted sees no reset edge there and must load the slab window
+before it relies on it.
+
+The entry gates are checked in simulation (``make gating``) by checkers
+bound into the queue, intake and drain modules. In every ``clk_core`` cycle
+they compare each gate's enable with its entry's write condition, counted
+from the module's inputs, and they require that an entry changes only after
+a cycle whose gate was enabled, and then to the value written.
 
 7. Scan
 =======

@@ -91,6 +91,15 @@ scheme = "qualified"
 from   = ["u_readout_fifo.entries"]
 reason = "a FIFO word is written a cycle before the Gray write pointer publishes it, and is read only behind the synchronized pointer"
 
+# ---------------------------------------------------------------- extra benches
+# Frame ends written into all four queues beside a full queue, with the
+# entry clock gates of the queues and the partitions checked where the
+# design keeps its hierarchy
+[[extra_bench]]
+top      = "gating_tb"
+files    = ["tb/gating_tb.sv", "tb/gating_check.sv"]
+plusargs = ["+test=full_queue +seed=1", "+test=near_full +seed=2"]
+
 # ---------------------------------------------------------------- power
 # Block and top clock network at test=workload, typical, release 1.2
 # (1.1: 149.45 mW and 21.77 mW)

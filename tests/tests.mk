@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # tests.mk
-# Scan shift, four-state reset and reset phase checks
+# Scan shift, four-state reset, reset phase and entry gate checks
 # ------------------------------------------------------------------
 
 TESTS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -79,3 +79,45 @@ test-reset-phase:
 	@grep -qE '^errors +[1-9][0-9]* +after [1-9][0-9]* resets ' $(PHASE_OUT)/broken.log || \
 	    { echo "no error after a placed reset"; exit 1; }
 	@echo "reset phase failed on the broken FIFO, as expected"
+
+# ================================================================== entry clock gates
+
+GATING_OUT   := $(TESTS_ROOT)/build/gating
+GATING_BREAK := python3 $(TESTS_ROOT)/tests/gating/break_gate.py
+GATING_RUNS   = "+test=full_queue +seed=1" "+test=near_full +seed=2"
+
+.PHONY: gating test-gating
+
+gating:
+	@$(TESTS_ROOT)/tests/gating/gating.sh $(GATING_OUT)/run $(GATING_RUNS)
+
+# A wrong enable in each gated group must fail that group's gate check, a
+# gate held open must fail the check that an entry changes only after an
+# enabled cycle, and a queue gate that drops frame ends must leave the lanes
+# stalled or a frame unread.
+test-gating:
+	@rm -rf $(GATING_OUT)/broken $(GATING_OUT)/open $(GATING_OUT)/frame_end
+	@$(GATING_BREAK) second_port $(TESTS_ROOT)/rtl/hpb_queue.v $(GATING_OUT)/broken/rtl/hpb_queue.v
+	@$(GATING_BREAK) all_entries $(TESTS_ROOT)/rtl/hpb_part_intake.v $(GATING_OUT)/broken/rtl/hpb_part_intake.v
+	@$(GATING_BREAK) read_pointer $(TESTS_ROOT)/rtl/hpb_drain.v $(GATING_OUT)/broken/rtl/hpb_drain.v
+	@if $(TESTS_ROOT)/tests/gating/gating.sh $(GATING_OUT)/broken --errors 100 \
+	        --replace $(GATING_OUT)/broken/rtl/hpb_queue.v --replace $(GATING_OUT)/broken/rtl/hpb_part_intake.v \
+	        --replace $(GATING_OUT)/broken/rtl/hpb_drain.v "+test=full_queue +seed=1" >$(GATING_OUT)/broken.log 2>&1; then \
+	    cat $(GATING_OUT)/broken.log; echo "gate checks passed wrong enables"; exit 1; fi
+	@for group in 'u_queue[0-3]' 'u_part[0-3]\.u_intake' 'u_part[0-3]\.u_drain'; do \
+	    grep -m 1 -E "gate check gating_tb\.dut\.$$group\.u_gate_check\.u_check: gate enables" $(GATING_OUT)/broken.log || \
+	        { echo "no gate check failed in $$group"; exit 1; }; done
+	@$(GATING_BREAK) test_open $(TESTS_ROOT)/rtl/hpb_drain.v $(GATING_OUT)/open/rtl/hpb_drain.v
+	@if $(TESTS_ROOT)/tests/gating/gating.sh $(GATING_OUT)/open --errors 100 \
+	        --replace $(GATING_OUT)/open/rtl/hpb_drain.v "+test=full_queue +seed=1" >$(GATING_OUT)/open.log 2>&1; then \
+	    cat $(GATING_OUT)/open.log; echo "gate checks passed gates held open"; exit 1; fi
+	@grep -m 1 -E 'gate check gating_tb\.dut\.u_part[0-3]\.u_drain\.u_gate_check\.u_check: entry [0-3] changed .* whose gate was closed' \
+	    $(GATING_OUT)/open.log || { echo "no entry change in a closed cycle was found"; exit 1; }
+	@$(GATING_BREAK) frame_end $(TESTS_ROOT)/rtl/hpb_queue.v $(GATING_OUT)/frame_end/rtl/hpb_queue.v
+	@if $(TESTS_ROOT)/tests/gating/gating.sh $(GATING_OUT)/frame_end --errors 100 \
+	        --replace $(GATING_OUT)/frame_end/rtl/hpb_queue.v "+test=full_queue +seed=1" >$(GATING_OUT)/frame_end.log 2>&1; then \
+	    cat $(GATING_OUT)/frame_end.log; echo "the bench passed a queue that drops frame ends"; exit 1; fi
+	@grep -E '^gating_tb: ' $(GATING_OUT)/frame_end.log
+	@grep -m 1 -E '^MISMATCH .*(not read out|lanes stalled for|frames still pending)' $(GATING_OUT)/frame_end.log || \
+	    { echo "the dropped frame end left no frame unread and no lane stalled"; exit 1; }
+	@echo "gate checks and the frame-end run failed on the broken copies, as expected"
