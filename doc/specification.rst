@@ -258,6 +258,41 @@ balances to that figure. Clock trees use only buffers and inverters of drive
 south edge to the middle of the die, where the four partition clock pins
 lie close together.
 
+4.2 Clock trees
+---------------
+
+Both levels build their ``clk_core`` tree in clusters of at most 8 sinks,
+since the Liberty fanout limit of 8 binds clock nets, with a cluster
+diameter of 60 um and a buffer every 200 um in the partition and every
+150 um at the top. Every tree buffer is then sized to the smallest of
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose slew at its
+loads stays within 0.25 ns at the slow corner, or 0.15 ns (0.12 ns at the
+top) on a trunk net, which drives only buffers and gates. A tree buffer
+that the builder places over a macro is moved to the macro's side nearest
+its nets before legalizing. Branches are balanced to the median register
+arrival by resizing, and a branch that is early at the smallest size gets
+one buffer more ahead of it, or ahead of the clock gate that drives it.
+The trees use no dummy loads. At the top, each partition's clock pin is
+delayed where needed so that its registers, which lie the view's latency
+behind the pin, meet the median arrival of the top's registers.
+
+The limits on the trees are given in the table below. The register clock
+spread is the latest less the earliest late arrival at the partition's
+register clock pins, SRAM clock pins excluded, at the slow corner with the
+5% derate on the final layout. The SDCs set no clock transition limit, so
+the Liberty maximum transition of each pin applies at every corner.
+
+=========================================  ==========================
+Figure                                     Limit
+=========================================  ==========================
+Partition register clock spread, slow      under 0.5 ns
+Register and SRAM clock pin slew, typical  150 ps
+Clock pin slew, every corner               Liberty maximum transition
+``clk_core`` insertion, flat, slow         5.1 ns (section 4.1)
+Bank SRAM clock                            before its capture
+                                           registers (section 2.4)
+=========================================  ==========================
+
 5. Resets
 =========
 
@@ -633,6 +668,25 @@ The block accepts two events per cycle, each partition retires one per
 cycle, and the sustained rate on the clinical-spread workload of the
 Larvikite-HPB interface definition, section 8, must be 1.8 events per cycle
 or more.
+
+12.1 Power
+----------
+
+Power is the sign-off figure at the testbench run ``test=workload``, in
+mode func at the typical corner. The top's figure is the block's, since it
+counts each partition at its own run's figure. In release 1.1 the clock
+networks took 59.4 mW of the block's 149.45 mW, mostly in trees of
+``sg13g2_buf_16`` and in queue entry registers clocked in every cycle. The
+targets of release 1.2 are given in the table below.
+
+====================================  ===========  ===========
+Figure                                Release 1.1  Release 1.2
+====================================  ===========  ===========
+Block (``hpb_top`` power)             149.45 mW    at most 128 mW
+``hpb_part`` clock network            9.42 mW      at most 6.0 mW
+``hpb_top`` clock network             21.77 mW     at most 12.0 mW
+Partition register clock spread       0.83 ns      under 0.5 ns
+====================================  ===========  ===========
 
 13. Verification
 ================
