@@ -55,31 +55,34 @@ test-power-breakdown:
 
 # ================================================================== register load shares
 
-# The release 1.1 RTL is measured against the saved release 1.1 sign-off
-# runs, and the checkout's RTL against the current sign-off folders.
+# The checkout's RTL is measured against the current sign-off folders. The
+# release 1.1 record was made by load-shares-r11 from that release's RTL
+# and its saved sign-off runs, which R11_PART and R11_TOP must name.
 LOAD_DIR      ?= $(POWER_DIR)/loads
 LOAD_SHARES    = $(POWER_ROOT)/tests/power/load_shares.sh
 R11_COMMIT    ?= a2471c9
-R11_SIGNOFF   ?= /var/cache/larvikite/r11
-R11_PART      ?= $(R11_SIGNOFF)/hpb_part_eco.full
-R11_TOP       ?= $(R11_SIGNOFF)/hpb_top.full
 R11_MONITOR    = $(POWER_ROOT)/tests/power/load_monitor_r11.sv
 
+.PHONY: load-shares-r11
+
 load-shares:
+	@$(LOAD_SHARES) $(LOAD_DIR)/work work $(PART_SIGNOFF) $(TOP_SIGNOFF)
+
+load-shares-r11:
+	@test -n "$(R11_PART)" -a -n "$(R11_TOP)" || { echo "load-shares-r11: set R11_PART and R11_TOP"; exit 1; }
 	@$(LOAD_SHARES) $(LOAD_DIR)/r11 $(R11_COMMIT) $(R11_PART) $(R11_TOP)
 	@cmp -s $(LOAD_DIR)/r11/load_monitor_r11.sv $(R11_MONITOR) || { \
 	    echo "load-shares: $(R11_MONITOR) is not what the generator writes now; compare it with"; \
 	    echo "$(LOAD_DIR)/r11/load_monitor_r11.sv and commit the new one with the generator change"; exit 1; }
-	@$(LOAD_SHARES) $(LOAD_DIR)/work work $(PART_SIGNOFF) $(TOP_SIGNOFF)
 
-# A monitor whose first condition for a queue's entries is held low must
+# A monitor whose condition for the first queue's entries is held low must
 # see those registers change and fail.
 test-load-shares:
 	@mkdir -p $(LOAD_DIR)
-	@if $(LOAD_SHARES) $(LOAD_DIR)/held_low $(R11_COMMIT) $(R11_PART) $(R11_TOP) u_queue0.entries \
+	@if $(LOAD_SHARES) $(LOAD_DIR)/held_low work $(PART_SIGNOFF) $(TOP_SIGNOFF) 'u_queue0.g_entry[*].entry' \
 	        >$(LOAD_DIR)/held_low.log 2>&1; then \
 	    cat $(LOAD_DIR)/held_low.log; echo "load_shares passed a monitor with a condition held low"; exit 1; fi
 	@grep -E '^(load\[|load_table: )' $(LOAD_DIR)/held_low.log
-	@grep -qE '^load_table: u_queue0.entries changed in [1-9][0-9]* cycles' $(LOAD_DIR)/held_low.log || \
+	@grep -qE '^load_table: u_queue0.g_entry\[\*\].entry changed in [1-9][0-9]* cycles' $(LOAD_DIR)/held_low.log || \
 	    { echo "load_shares failed for another reason"; exit 1; }
 	@echo "load_shares failed with a condition held low, as expected"
