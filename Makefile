@@ -78,8 +78,9 @@ pictures:
 # did. It takes hours and runs outside CI.
 SIGNOFF_STEPS = gds-part signoff-part views-final \
     gds-top views-top signoff-top \
-    flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock antenna-margin \
-    ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final xprop count-final handoff compare-views excerpts
+    flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock clock-spread \
+    antenna-margin ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final xprop gating count-final \
+    power-breakdown load-shares handoff compare-views excerpts
 SIGNOFF_RUN  ?= make-signoff
 
 signoff:
