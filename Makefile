@@ -78,7 +78,7 @@ pictures:
 # did. It takes hours and runs outside CI.
 SIGNOFF_STEPS = gds-part signoff-part views-final \
     gds-top views-top signoff-top \
-    flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock clock-spread \
+    flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock clock-spread clock-slew \
     antenna-margin ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final xprop gating count-final \
     power-breakdown load-shares handoff compare-views excerpts
 SIGNOFF_RUN  ?= make-signoff

@@ -21,12 +21,13 @@ BANK_SRAM   = RM_IHPSG13_2P_512x32_c2_bm_bist
 .PHONY: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 .PHONY: own-checks test-own-checks test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing
 .PHONY: test-bank-clock excerpts test-excerpts antenna-margin test-antenna-margin clock-spread test-clock-spread
+.PHONY: clock-slew test-clock-slew
 
 own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock \
-    clock-spread antenna-margin
+    clock-spread clock-slew antenna-margin
 
 test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock \
-    test-clock-spread test-excerpts test-antenna-margin test-compare-views
+    test-clock-spread test-clock-slew test-excerpts test-antenna-margin test-compare-views
 
 # ================================================================== inputs
 
@@ -156,6 +157,51 @@ clock-spread:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; $(call clock_spread,,$(CHECK_DIR)/clock_spread.log) || status=1; \
 	    $(CLOCK_SPREAD_RESULT) $(CHECK_DIR)/clock_spread.log || status=1; exit $$status
+
+# ================================================================== clock slew
+
+# Slew at every clock network pin of the partition, and of the top timed
+# flat through its four partitions, at each corner in the func mode. The
+# partition alone takes its clk_core from the SDC's driving cell, while the
+# flat top gives the partition's root buffer its real drive and wire.
+CLOCK_SLEW_TYP     ?= 0.150
+CLOCK_SLEW_CORNERS ?= slow typ fast
+CLOCK_SLEW_TOP_LIBERTY_slow ?= $(FLAT_LIBERTY_slow)
+CLOCK_SLEW_TOP_LIBERTY_typ  ?= $(CHECK_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                               $(CHECK_SRAMS)/lib/$(TABLE_SRAM)_typ_1p20V_25C.lib \
+                               $(CHECK_SRAMS)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib
+CLOCK_SLEW_TOP_LIBERTY_fast ?= $(FLAT_LIBERTY_fast)
+CLOCK_SLEW_RESULT = grep -E '^(SDC|worst|clock_slew)|^  (typical|Liberty|SDC|no)[ :]|^Error'
+
+# clock_slew_part CORNER,EXTRA,LOG
+define clock_slew_part
+env SLEW_LEVEL=hpb_part SLEW_CORNER=$(BANK_SPEF_NAME_$(1)) SLEW_ROLE=$(1) \
+    SLEW_NETLIST=$(PART_SIGNOFF)/layout/final.v SLEW_SPEF=$(PART_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_$(1)).spef \
+    SLEW_LIBERTY="$(BANK_LIBERTY_$(1))" SLEW_SDC=$(HPB_ROOT)/flow/constraints/hpb_part.sdc \
+    SLEW_TYP_LIMIT=$(CLOCK_SLEW_TYP) SLEW_EXTRA=$(2) \
+    sta -no_init -exit $(HPB_ROOT)/scripts/clock_slew.tcl >$(3) 2>&1
+endef
+
+# clock_slew_top CORNER,LOG
+define clock_slew_top
+env SLEW_LEVEL=hpb_top SLEW_CORNER=$(BANK_SPEF_NAME_$(1)) SLEW_ROLE=$(1) \
+    SLEW_NETLIST="$(PART_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v" \
+    SLEW_SPEF=$(TOP_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_$(1)).spef \
+    SLEW_PART_SPEF=$(PART_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_$(1)).spef SLEW_INSTANCES="$(FLAT_INSTANCES)" \
+    SLEW_LIBERTY="$(CLOCK_SLEW_TOP_LIBERTY_$(1))" SLEW_SDC=$(HPB_ROOT)/flow/constraints/hpb_top.sdc \
+    SLEW_TYP_LIMIT=$(CLOCK_SLEW_TYP) \
+    sta -no_init -exit $(HPB_ROOT)/scripts/clock_slew.tcl >$(2) 2>&1
+endef
+
+clock-slew:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(foreach corner,$(CLOCK_SLEW_CORNERS), \
+	    $(call clock_slew_part,$(corner),,$(CHECK_DIR)/clock_slew_part_$(corner).log) || status=1; \
+	    $(CLOCK_SLEW_RESULT) $(CHECK_DIR)/clock_slew_part_$(corner).log || status=1; \
+	    $(call clock_slew_top,$(corner),$(CHECK_DIR)/clock_slew_top_$(corner).log) || status=1; \
+	    $(CLOCK_SLEW_RESULT) $(CHECK_DIR)/clock_slew_top_$(corner).log || status=1;) \
+	exit $$status
 
 # ================================================================== hold buffers
 
@@ -390,6 +436,33 @@ test-clock-spread:
 	@grep -qE '^  no clock arrival at u_drain/output_data\[0\]' $(CHECK_DIR)/tests/clock_spread_unclocked.log
 	@grep -qE '^clock_spread: FAIL, [0-9]+ register clock pins without an arrival$$' $(CHECK_DIR)/tests/clock_spread_unclocked.log
 	@echo "clock_spread failed on the late and the unclocked registers, as expected"
+
+# The leaf buffer of the dr_data[0] register made weak must fail at
+# typical with that register named, the same buffer disabled must fail with
+# the register unclocked, and a clock path limit of 0.1 ns must fail.
+test-clock-slew:
+	@mkdir -p $(CHECK_DIR)/tests
+	@if $(call clock_slew_part,typ,$(CHECK_CASES)/clock_slew_weak_leaf.tcl,$(CHECK_DIR)/tests/clock_slew_weak_leaf.log); then \
+	    cat $(CHECK_DIR)/tests/clock_slew_weak_leaf.log; echo "clock_slew passed a weak leaf buffer"; exit 1; fi
+	@$(CLOCK_SLEW_RESULT) $(CHECK_DIR)/tests/clock_slew_weak_leaf.log
+	@grep -qE '^  typical +0\.[0-9]+ ns over 0\.150 ns  u_drain/output_data\[0\][^ ]*/CLK$$' \
+	    $(CHECK_DIR)/tests/clock_slew_weak_leaf.log || { echo "the dr_data[0] register was not named"; exit 1; }
+	@grep -qE '^clock_slew hpb_part typ_1p20V_25C: FAIL, [0-9]+ over the typical limit; ' \
+	    $(CHECK_DIR)/tests/clock_slew_weak_leaf.log
+	@if $(call clock_slew_part,typ,$(CHECK_CASES)/clock_slew_unclocked.tcl,$(CHECK_DIR)/tests/clock_slew_unclocked.log); then \
+	    cat $(CHECK_DIR)/tests/clock_slew_unclocked.log; echo "clock_slew passed registers without a clock"; exit 1; fi
+	@$(CLOCK_SLEW_RESULT) $(CHECK_DIR)/tests/clock_slew_unclocked.log
+	@grep -qE '^  no clock at u_drain/output_data\[0\][^ ]*/CLK$$' $(CHECK_DIR)/tests/clock_slew_unclocked.log || \
+	    { echo "the dr_data[0] register was not named"; exit 1; }
+	@grep -qE '^clock_slew hpb_part typ_1p20V_25C: FAIL, [0-9]+ register clock pins without a clock; ' \
+	    $(CHECK_DIR)/tests/clock_slew_unclocked.log
+	@if $(call clock_slew_part,typ,$(CHECK_CASES)/clock_slew_sdc_limit.tcl,$(CHECK_DIR)/tests/clock_slew_sdc_limit.log); then \
+	    cat $(CHECK_DIR)/tests/clock_slew_sdc_limit.log; echo "clock_slew passed a clock path limit of 0.1 ns"; exit 1; fi
+	@$(CLOCK_SLEW_RESULT) $(CHECK_DIR)/tests/clock_slew_sdc_limit.log
+	@grep -qE '^  SDC +0\.[0-9]+ ns over 0\.1000 ns  ' $(CHECK_DIR)/tests/clock_slew_sdc_limit.log
+	@grep -qE '^clock_slew hpb_part typ_1p20V_25C: FAIL, [0-9]+ over the SDC limit; ' \
+	    $(CHECK_DIR)/tests/clock_slew_sdc_limit.log
+	@echo "clock_slew failed on the weak and the disabled leaf buffer and on the clock path limit, as expected"
 
 # A copy of the partition's database with a 170 um wire on a probe buffer,
 # the top's ratios read against a LEF whose q_valid has lost its gate area,
