@@ -63,6 +63,14 @@ if {$hpb_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
+# The flow leaves both test inputs free only so that the shift paths get
+# hold repair. Each is a constant in both sign-off modes above, so its
+# setup paths, which reach the queue entry gates' test enables a gate
+# ahead of the registers' clock, are not repaired.
+if {$hpb_mode eq "flow"} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
 # ================================================================== port loads
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
