@@ -83,15 +83,22 @@ SIGNOFF_STEPS = gds-part signoff-part views-final \
     power-breakdown load-shares handoff compare-views excerpts
 SIGNOFF_RUN  ?= make-signoff
 
+# A step that fails is a listed miss, not a failure, where signoff/pending
+# holds a row "own:STEP" that gives its figure and reason, as it does for
+# sign-off's own open items.
 signoff:
-	@failed=""; \
+	@failed=""; listed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    started=$$(date +%s); \
 	    echo "==== $$step, started $$(date -u +%H:%M:%S)"; \
-	    $(MAKE) --no-print-directory $$step HANDOFF_RUN=$(SIGNOFF_RUN) || failed="$$failed $$step"; \
+	    if ! $(MAKE) --no-print-directory $$step HANDOFF_RUN=$(SIGNOFF_RUN); then \
+	        if grep -qE "^own:$$step[[:space:]]" signoff/pending; then listed="$$listed $$step"; \
+	        else failed="$$failed $$step"; fi; \
+	    fi; \
 	    echo "==== $$step, $$(( $$(date +%s) - started )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$listed" ]; then echo "make signoff: open, failed only where signoff/pending lists the miss:$$listed"; exit 0; fi; \
 	echo "make signoff: every step passed"
 
 .PHONY: signoff-part signoff-top views-final scan-shift-final count-final

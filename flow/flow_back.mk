@@ -8,7 +8,7 @@
 PART_BACK_SETUP = $(PART_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(FLOW_DIR)/scripts/back_part.tcl \
                   $(FLOW_DIR)/scripts/antenna_rounds.tcl
 
-.PHONY: cts-part repair-part groute-part route-part eco-part eco2-part sram-part clock-part eco3-part final-part gds-part
+.PHONY: cts-part repair-part groute-part route-part eco-part eco2-part sram-part clock-part eco3-part cap-part final-part gds-part
 
 # ================================================================== clock tree
 
@@ -81,11 +81,21 @@ eco3-part: clock-part
 	        env $(PART_ENV) ECO_FROM=5_6_clock ECO_TO=5_7_eco $(OPENROAD) $(FLOW_DIR)/scripts/eco_part.tcl'
 	@grep -E '^eco |^\[INFO DRT-0199\]|^timing summary|^worst|^tns' $(PART_DIR)/logs/5_7_eco.log || true
 
+# Drivers that the repair rounds leave over their capacitance limit: two
+# data nets came out at 315 and 332 fF against 300 at the slow corner.
+cap-part: eco3-part
+	@$(STAGE) $(PART_DIR)/5_8_cap.odb $(PART_DIR)/logs/5_8_cap.log \
+	    $(PART_DIR)/5_7_eco.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl \
+	    $(FLOW_DIR)/scripts/cap_part.tcl -- \
+	    sh -c 'env $(PART_ENV) ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/scripts/cap_part.tcl && \
+	        env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/cap_part.tcl'
+	@grep -E '^capacitance|^drivers resized|^nets rerouted|^antenna rounds|^\[INFO DRT-0199\]' $(PART_DIR)/logs/5_8_cap.log || true
+
 # ================================================================== final
 
-final-part: eco3-part
+final-part: cap-part
 	@$(STAGE) $(PART_DIR)/6_final.odb $(PART_DIR)/logs/6_final.log \
-	    $(PART_DIR)/5_7_eco.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/final_part.tcl -- \
+	    $(PART_DIR)/5_8_cap.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/final_part.tcl -- \
 	    env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/final_part.tcl
 	@$(COUNT_UNAPPROVED) --top hpb_part --macro 'RM_IHPSG13_*' $(PART_DIR)/6_final.v
 	@sed -n '/^timing summary/,/^end of summary/p' $(PART_DIR)/logs/6_final.log | grep -E '^(timing|worst|tns|  cells)'
