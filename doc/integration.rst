@@ -159,39 +159,87 @@ levels, so that its scan chains run through the partitions.
 
 ``write_timing_model`` leaves the SDC's derates out of its setup and hold
 values, and it must run without the driving cell of the clock pin, so the
-internal clock paths start from an ideal edge. Before correction the
-views were therefore up to 0.22 ns optimistic at slow (0.215 ns in setup
-at the lane inputs, 0.193 ns in hold at the partition's inputs). Every
-port's setup, hold and clock-to-output value is corrected by a measured
-amount, the block's slack at that port under the hand-off SDC less the
-raw view's. The corrections, up to 0.24 ns at slow, are listed in
-``LEVEL_liberty_corrections.txt`` of the hand-off, and they hold for the
-hand-off SDC as delivered (derates 0.95 and 1.05, ``sg13g2_buf_4`` on
-every input, 10 fF on every output).
+internal clock paths start from an ideal edge. The raw views are
+therefore optimistic by the amounts in the table below, each the raw
+view's worst slack at a port less the block's, the largest over the
+ports of the group, in ps, under the hand-off SDC. These are release
+1.1's figures, from ``make compare-views`` on the release 1.1 hand-off
+(``view_comparison_raw.txt``, hand-off run ``trial`` of commit 71ad71f).
+Functional and shift mode give the same figures for these groups.
 
-``make compare-views`` times each view as one cell under the hand-off SDC
-of its mode and compares it with the level timed flat, at slow, typical
-and fast in both modes, and fails where a view is more than 5 ps
-optimistic at any port. The pessimism left per port group is given in the
-table below (flat slack less view slack, ps, run SO4). A negative figure
-would mean an optimistic view. The reset inputs' hold is not timed,
-because the SDC cuts it.
+=========  ==============================  =====  ======  =======  ======
+Level      Port group                      Check  Slow    Typical  Fast
+=========  ==============================  =====  ======  =======  ======
+hpb_top    lane (``ev0_*``, ``ev1_*``)     setup  215.2   146.4    106.9
+hpb_top    lane                            hold   236.6   134.1    79.3
+hpb_top    readout (``ro_*``)              setup  165.0   103.9    71.1
+hpb_top    readout                         hold   94.6    54.0     28.9
+hpb_part   queue (``q_*``)                 setup  100.3   37.4     33.7
+hpb_part   queue                           hold   166.5   82.3     41.3
+hpb_part   drain (``dr_*``)                setup  105.0   85.3     68.0
+hpb_part   drain                           hold   179.2   90.8     48.0
+=========  ==============================  =====  ======  =======  ======
 
-=========  =====================================  ========  ========  ========
-Level      Port groups and checks                 Slow      Typical   Fast
-=========  =====================================  ========  ========  ========
-hpb_part   drain, queue, reset and scan inputs    0.0       0.0       0.0
-hpb_part   drain, queue and scan outputs          0.0       0.0       0.0
-hpb_top    lane, readout, reset and scan inputs   0.0       0.0       0.0
-hpb_top    lane, readout and scan outputs         0.0       0.0       0.0
-=========  =====================================  ========  ========  ========
+Every port is therefore corrected by a measured amount, the block's
+slack at that port less the raw view's. An output's clock-to-output
+table is moved by the amount measured at the hand-off load and keeps the
+slope over load that ``write_timing_model`` gives it. The raw setup and
+hold of an input are scalars, which hold at one input transition only,
+so each becomes a table over the input's transition. Its points are the
+transitions of the standard-cell tables and the midpoints between them,
+15 points from 0.0186 to 2.5074 ns, and each is corrected by the amount
+measured there with ``set_input_transition``. A view stands for an input
+by its pin capacitance, so a driving cell's delay into a long port wire
+reads longer in the view than in the block (about 0.1 ns at the top's
+``scan_in[1]`` at slow with ``sg13g2_buf_4``). Where the hand-off driving
+cell then needs a larger value than the table gives, the whole table is
+raised by the difference, so a view is optimistic neither with that
+driving cell nor at a set input transition. It is then pessimistic by
+that difference at the other, up to 107 ps at the top's ``scan_in[1]``
+and 4 ps at the partition. The corrections, tables and raises are listed
+in ``LEVEL_liberty_corrections.txt``. The release 1.1 views predate the
+tables and carry scalar input values corrected at the hand-off SDC alone.
 
-The largest single difference is under 0.05 ps, which is the rounding of
-the Liberty tables. Earlier comparisons showed the top's shift view 1.9 ns
-optimistic at the scan outputs. Of that, 1.715 ns came from the flat
-reference, which read each partition's parasitics twice under the
-hand-off SDC and so counted every partition wire twice. The flat
-reference now checks each partition's wire capacitance against its SPEF.
+``make compare-views`` times each view as one cell and compares it with
+the level timed flat, at slow, typical and fast in both modes and at two
+conditions, and fails where a view is more than 5 ps optimistic at any
+port. The hand-off condition is the hand-off SDC as delivered (derates
+0.95 and 1.05, ``sg13g2_buf_4`` on every input, 10 fF on every output),
+at which the corrections are measured. The doubled condition puts 20 fF
+on every output and gives every data input a ``set_input_transition`` of
+twice the transition that ``sg13g2_buf_4`` gives it in the flat block,
+for each edge (0.05 to 1.05 ns at slow), while the clock inputs keep the
+driving cell. No correction is measured at the doubled condition. There
+the timer reads each output table between its load points, 1 and 93.6 fF,
+and each input table between two points of the sweep, in both cases by
+linear interpolation, as it reads the standard cells' own tables. The
+5 ps limit of the hand-off condition is therefore kept at the doubled
+one.
+
+The table below gives the largest optimism at any port, view less flat
+slack in ps, at the worst corner and mode. The release 1.1 views pass at
+the hand-off condition and fail at the doubled one, at their inputs'
+setup, because their scalar values ignore the slower transition. The
+views that the current scripts write from the same release 1.1 netlists,
+parasitics and hand-off SDC pass at both. They were written into a
+separate folder for this comparison and were not delivered. The reset
+inputs' hold is not timed, because the SDC cuts it.
+
+=========  =========  ===========================  ============================
+Level      Condition  Release 1.1 views            Current scripts, 1.1 build
+=========  =========  ===========================  ============================
+hpb_part   hand-off   0.0                          0.0
+hpb_part   doubled    45.0 (``q_data[14]`` setup)  1.2 (``dr_data[30]`` setup)
+hpb_top    hand-off   0.0                          0.0
+hpb_top    doubled    202.0 (``scan_in[1]``        2.7 (``scan_in[1]`` setup)
+                      setup), 23.3 at the lanes
+=========  =========  ===========================  ============================
+
+Earlier comparisons showed the top's shift view 1.9 ns optimistic at the
+scan outputs. Of that, 1.715 ns came from the flat reference, which read
+each partition's parasitics twice under the hand-off SDC and so counted
+every partition wire twice. The flat reference now checks each
+partition's wire capacitance against its SPEF.
 
 4. Reset and start-up
 =====================

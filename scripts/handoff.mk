@@ -204,7 +204,8 @@ handoff:
 	@# Both levels replace the previous hand-off together, and only once
 	@# every check has passed, so a failed run leaves the last one whole.
 	@mkdir -p $(HANDOFF_DIR)
-	@rm -rf $(HANDOFF_DIR)/hpb_part $(HANDOFF_DIR)/hpb_top $(HANDOFF_DIR)/view_comparison.txt
+	@rm -rf $(HANDOFF_DIR)/hpb_part $(HANDOFF_DIR)/hpb_top $(HANDOFF_DIR)/view_comparison.txt \
+	    $(HANDOFF_DIR)/view_comparison_raw.txt
 	@mv $(HANDOFF_TMP)/package/hpb_part $(HANDOFF_TMP)/package/hpb_top $(HANDOFF_DIR)/
 	@cp $(HANDOFF_TMP)/sdc/sdc_check_hpb_part.txt $(HANDOFF_TMP)/sdc/sdc_check_hpb_top.txt $(HANDOFF_DIR)/
 	@echo "handoff: $(HANDOFF_DIR)/hpb_part and $(HANDOFF_DIR)/hpb_top written, run $(HANDOFF_RUN)"
@@ -264,8 +265,11 @@ test-handoff:
 # ================================================================== view comparison
 
 # The hand-off Liberty views, each as one cell, against the flat netlists
-# at every corner and mode, under the hand-off SDC. Every group must be
-# timed in its mode on both sides.
+# at every corner and mode, under the hand-off SDC and again with twice
+# its output load and twice the measured transition at every data input.
+# Every group must be timed in its mode on both sides. The raw views are
+# timed against the same flat netlists, for the table of their optimism
+# before correction.
 VIEW_ROLES = $(HANDOFF_ROLES)
 VIEW_MODES = $(HANDOFF_MODES)
 
@@ -277,9 +281,18 @@ view_groups_hpb_top_shift  = $(handoff_groups_hpb_top) reset {rst_core_n rst_rd_
 # The top's SDC drops the removal check of its asynchronous resets.
 VIEW_UNTIMED = hpb_top:reset:in:hold
 
+# The hand-off compared, the raw views that its corrections were measured
+# on, and the folders of the sessions and the reports. Each can be pointed
+# at another build, so that a finished hand-off is compared without
+# writing into it.
+VIEW_HANDOFF ?= $(HANDOFF_DIR)
+VIEW_RAW     ?= $(HANDOFF_TMP)/liberty/work
+VIEW_WORK    ?= $(HANDOFF_TMP)/views
+VIEW_OUT     ?= $(HANDOFF_DIR)
+
 # compare_views HANDOFF,WORK,OUT,OPTIONS
 define compare_views
-$(PYTHON) $(HPB_ROOT)/scripts/compare_views.py --handoff $(1) --top hpb_top --part hpb_part \
+$(PYTHON) $(HPB_ROOT)/scripts/compare_views.py --handoff $(1) --raw $(VIEW_RAW) --top hpb_top --part hpb_part \
     --top-netlist $(handoff_signoff_hpb_top)/layout/final.v --part-netlist $(handoff_signoff_hpb_part)/layout/final.v \
     --instances "$(FLAT_INSTANCES)" --time-once $(HANDOFF_TIME_ONCE) \
     $(foreach role,$(HANDOFF_ROLES),--corner $(role)=$(HANDOFF_CORNER_$(role)) \
@@ -289,35 +302,59 @@ $(PYTHON) $(HPB_ROOT)/scripts/compare_views.py --handoff $(1) --top hpb_top --pa
         --top-spef $(role)=$(call handoff_spef,hpb_top,$(role)) --part-spef $(role)=$(call handoff_spef,hpb_part,$(role))) \
     $(foreach mode,$(HANDOFF_MODES),--top-groups $(mode)="$(view_groups_hpb_top_$(mode))" \
         --part-groups $(mode)="$(view_groups_hpb_part_$(mode))") \
-    $(addprefix --untimed ,$(VIEW_UNTIMED)) --work $(2) --out $(3) $(4)
+    $(addprefix --untimed ,$(VIEW_UNTIMED)) --work $(2) --out $(3).txt --raw-out $(3)_raw.txt $(4)
 endef
 
 compare-views:
-	@mkdir -p $(HANDOFF_TMP)/views
-	@$(call compare_views,$(HANDOFF_DIR),$(HANDOFF_TMP)/views,$(HANDOFF_DIR)/view_comparison.txt,--roles $(VIEW_ROLES) --modes $(VIEW_MODES))
+	@mkdir -p $(VIEW_WORK) $(VIEW_OUT)
+	@$(call compare_views,$(VIEW_HANDOFF),$(VIEW_WORK),$(VIEW_OUT)/view_comparison,--roles $(VIEW_ROLES) --modes $(VIEW_MODES))
 
 # The partition's slow func view with the setup of dr_ready lowered by
-# 0.1 ns must fail, on the drain input group and on the port. A flat load
-# without the timing update between its parasitic reads must fail the
-# wire check of the partitions.
+# 0.1 ns must fail, on the drain input group and on the port, at the
+# hand-off condition. The port reads 95 to 100 ps optimistic, since an
+# input table may be left a few ps pessimistic there. The same view with
+# the clock-to-output tables of dr_valid flattened at the hand-off load
+# must pass the hand-off condition and fail the doubled one on the drain
+# outputs. A flat load without the timing update between its parasitic
+# reads must fail the wire check of the partitions.
 VIEW_TEST = $(HANDOFF_TMP)/views_test
+
+# view_test_copy NAME: the partition's hand-off in VIEW_TEST/NAME, its slow
+# func view to be replaced
+define view_test_copy
+@mkdir -p $(VIEW_TEST)/$(1)/hpb_part
+@for file in $(VIEW_HANDOFF)/hpb_part/*; do ln -s $$file $(VIEW_TEST)/$(1)/hpb_part/; done
+@rm $(VIEW_TEST)/$(1)/hpb_part/hpb_part_func_slow.lib
+endef
 
 test-compare-views:
 	@rm -rf $(VIEW_TEST)
-	@mkdir -p $(VIEW_TEST)/handoff/hpb_part $(VIEW_TEST)/work
-	@for file in $(HANDOFF_DIR)/hpb_part/*; do ln -s $$file $(VIEW_TEST)/handoff/hpb_part/; done
-	@rm $(VIEW_TEST)/handoff/hpb_part/hpb_part_func_slow.lib
-	@$(PYTHON) $(CHECK_CASES)/lower_setup.py --pin dr_ready --by 0.1 $(HANDOFF_DIR)/hpb_part/hpb_part_func_slow.lib \
-	    $(VIEW_TEST)/handoff/hpb_part/hpb_part_func_slow.lib
-	@if $(call compare_views,$(VIEW_TEST)/handoff,$(VIEW_TEST)/work,$(VIEW_TEST)/view_comparison.txt,--levels hpb_part --roles slow --modes func) \
-	        >$(VIEW_TEST)/compare.log 2>&1; then \
-	    cat $(VIEW_TEST)/compare.log; echo "compare_views passed a view with a lowered setup"; exit 1; fi
-	@grep -E '^(slow|compare_views|  hpb_part)' $(VIEW_TEST)/compare.log
-	@grep -qE '^slow +func +drain +in +setup +1 .* FAIL$$' $(VIEW_TEST)/compare.log
-	@grep -qE '^  hpb_part slow func dr_ready setup: .* 100\.[0-9] ps optimistic$$' $(VIEW_TEST)/compare.log
-	@grep -qE '^compare_views: FAIL, 1 of [0-9]+ rows optimistic$$' $(VIEW_TEST)/compare.log
+	@mkdir -p $(VIEW_TEST)/work
+	$(call view_test_copy,lowered)
+	@$(PYTHON) $(CHECK_CASES)/lower_constraint.py --pin dr_ready --by 0.1 $(VIEW_HANDOFF)/hpb_part/hpb_part_func_slow.lib \
+	    $(VIEW_TEST)/lowered/hpb_part/hpb_part_func_slow.lib
+	@if $(call compare_views,$(VIEW_TEST)/lowered,$(VIEW_TEST)/work,$(VIEW_TEST)/lowered,--levels hpb_part --roles slow --modes func) \
+	        >$(VIEW_TEST)/lowered.log 2>&1; then \
+	    cat $(VIEW_TEST)/lowered.log; echo "compare_views passed a view with a lowered setup"; exit 1; fi
+	@grep -E '^(hand-off|doubled|compare_views|  hpb_part)' $(VIEW_TEST)/lowered.log
+	@grep -qE '^hand-off +slow +func +drain +in +setup +1 .* FAIL$$' $(VIEW_TEST)/lowered.log
+	@test "$$(grep -cE '^hand-off .* FAIL$$' $(VIEW_TEST)/lowered.log)" = 1
+	@grep -qE '^  hpb_part hand-off slow func dr_ready setup: .* (9[5-9]|100)\.[0-9] ps optimistic$$' $(VIEW_TEST)/lowered.log
+	@grep -qE '^compare_views: FAIL, [0-9]+ of [0-9]+ rows optimistic$$' $(VIEW_TEST)/lowered.log
 	@echo "compare_views failed on the lowered setup, as expected"
-	@if $(call compare_views,$(HANDOFF_DIR),$(VIEW_TEST)/work,$(VIEW_TEST)/view_comparison_wires.txt,--levels hpb_top \
+	$(call view_test_copy,flattened)
+	@$(PYTHON) $(CHECK_CASES)/flatten_load.py --pin dr_valid --load 0.010 $(VIEW_HANDOFF)/hpb_part/hpb_part_func_slow.lib \
+	    $(VIEW_TEST)/flattened/hpb_part/hpb_part_func_slow.lib
+	@if $(call compare_views,$(VIEW_TEST)/flattened,$(VIEW_TEST)/work,$(VIEW_TEST)/flattened,--levels hpb_part --roles slow --modes func) \
+	        >$(VIEW_TEST)/flattened.log 2>&1; then \
+	    cat $(VIEW_TEST)/flattened.log; echo "compare_views passed a view with a flattened load table"; exit 1; fi
+	@grep -E '^(hand-off|doubled) .* drain +out|^compare_views' $(VIEW_TEST)/flattened.log
+	@if grep -qE '^hand-off .* FAIL$$' $(VIEW_TEST)/flattened.log; then \
+	    echo "the flattened load table failed at the hand-off load, where it is unchanged"; exit 1; fi
+	@grep -qE '^doubled +slow +func +drain +out +setup +33 .* FAIL$$' $(VIEW_TEST)/flattened.log
+	@grep -qE '^compare_views: FAIL, [0-9]+ of [0-9]+ rows optimistic$$' $(VIEW_TEST)/flattened.log
+	@echo "compare_views failed on the flattened load table at the doubled condition only, as expected"
+	@if $(call compare_views,$(VIEW_HANDOFF),$(VIEW_TEST)/work,$(VIEW_TEST)/wires,--levels hpb_top \
 	        --roles slow --modes func --time-once $(CHECK_CASES)/flat_no_update.sdc) >$(VIEW_TEST)/wires.log 2>&1; then \
 	    cat $(VIEW_TEST)/wires.log; echo "compare_views passed a flat load with doubled partition wires"; exit 1; fi
 	@tail -1 $(VIEW_TEST)/wires.log

@@ -16,6 +16,18 @@
 # late derate for setup and by the early one for hold. The table is moved
 # as far as setup needs, and where hold would then read optimistic by more
 # than half a picosecond the view fails.
+#
+# write_timing_model gives each input a scalar setup and hold, which holds
+# for one input transition only. Both sessions therefore also time the
+# data inputs with set_input_transition at each input transition of the
+# standard-cell tables and midway between them, and each scalar becomes a
+# table over the constrained pin's transition, corrected at each of them.
+# The view stands for an input by its pin capacitance, so a driving
+# cell's delay into a long port wire differs from the level's (by about
+# 0.1 ns at the top's scan inputs at slow). Where the hand-off driving
+# cell then needs a larger value than the table gives at its transition,
+# the whole table is raised by the difference, so the view is optimistic
+# with neither drive.
 
 import argparse
 import os
@@ -28,32 +40,60 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from handoff import HandoffError, check_wires, pairs, read_lines, require, run_sessions, shown  # noqa: E402
 from handoff_sdc import commands, derates  # noqa: E402
-from compare_views import wrapper  # noqa: E402
+from compare_views import clock_drives, wrapper  # noqa: E402
 
 CHECK_TYPES = {"setup": ("setup_rising", "setup_falling"), "hold": ("hold_rising", "hold_falling")}
 OUTPUT_TYPES = ("rising_edge", "falling_edge")
 TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall", "rise_transition", "fall_transition")
 TOLERANCE = 0.0005
 
+TABLE_TEMPLATE = "constraint_transition"
+
 
 # ------------------------------------------------------------------ session results
 
 def read_pins(path):
-    """{(direction, port, edge, check, clock): slack} and {instance: (nets, farads)} of one session."""
+    """Slacks {(direction, port, edge, check, clock): ns}, wires {instance: (nets, farads)},
+    input transitions {port: {edge: ns}} and swept slacks {transition: slacks} of one session."""
     lines = read_lines(path)
     if not lines or lines[-1] != "end" or not lines[0].startswith("session "):
         raise HandoffError(f"{path}: unfinished result")
     slacks = {}
     wires = {}
+    transitions = {}
+    sweep = defaultdict(dict)
     for line in lines[1:-1]:
         fields = line.split()
         if fields[0] == "pin" and len(fields) == 7:
             slacks[tuple(fields[1:6])] = float(fields[6])
+        elif fields[0] == "sweep" and len(fields) == 8:
+            sweep[float(fields[1])][tuple(fields[2:7])] = float(fields[7])
+        elif fields[0] == "transition" and len(fields) == 4:
+            transitions[fields[1]] = {"rise": float(fields[2]), "fall": float(fields[3])}
         elif fields[0] == "wires" and len(fields) == 4:
             wires[fields[1]] = (int(fields[2]), float(fields[3]))
         else:
             raise HandoffError(f"{path}: unparsed line '{line}'")
-    return slacks, wires
+    return slacks, wires, transitions, dict(sweep)
+
+
+def library_transitions(path):
+    """The input transitions (ns) that the standard-cell delay and constraint tables are indexed by, and
+    the midpoint of each interval."""
+    text = "\n".join(read_lines(path))
+    points = set()
+    for variable, index in re.findall(r"lu_table_template\s*\(\s*\w+\s*\)\s*\{\s*variable_1\s*:\s*(\w+)\s*;"
+                                      r"(?:[^{}]*?)index_1\s*\(\s*\"([^\"]*)\"", text):
+        if variable in ("input_net_transition", "constrained_pin_transition"):
+            points.update(float(value) for value in index.split(","))
+    if len(points) < 2:
+        raise HandoffError(f"{path} has no table template indexed by input transition")
+
+    # A long port wire bends the response between the library's points,
+    # which lie about a factor of two apart, so each interval is halved.
+    points = sorted(points)
+    return sorted({round(point, 5) for point in points} |
+                  {round((low + high) / 2, 5) for low, high in zip(points, points[1:])})
 
 
 # ------------------------------------------------------------------ corrections
@@ -94,8 +134,45 @@ def corrections(reference, model, early, late):
     return changes, rows
 
 
-def edit_liberty(text, changes):
-    """The Liberty text with each table of a change moved by it."""
+def interpolate(points, values, at):
+    """A table's value at one index, linear between points and beyond the ends, as the timer reads it."""
+    low = 0
+    while low < len(points) - 2 and at > points[low + 1]:
+        low += 1
+    share = (at - points[low]) / (points[low + 1] - points[low])
+    return values[low] + share * (values[low + 1] - values[low])
+
+
+def transition_tables(changes, transitions, model_sweep, reference_sweep):
+    """The sweep's transitions, and for every corrected input constraint {(port, clock, check, table):
+    (changes at those transitions, raise, pessimism left at the hand-off SDC)}."""
+    points = sorted(reference_sweep)
+    if len(points) < 2 or set(model_sweep) != set(reference_sweep):
+        raise HandoffError("the view and the level were not timed at the same input transitions")
+    tables = {}
+    for key, change in changes.items():
+        port, clock, check, table = key
+        if check not in CHECK_TYPES:
+            continue
+        edge = table.split("_")[0]
+        if port not in transitions:
+            raise HandoffError(f"the view's session gives no transition at {port}")
+        slack_key = ("in", port, edge, check, clock)
+        swept = []
+        for transition in points:
+            if slack_key not in model_sweep[transition] or slack_key not in reference_sweep[transition]:
+                raise HandoffError(f"input {port} ({edge}, {clock}) {check} is not timed at {transition:g} ns "
+                                   "on both sides")
+            swept.append(model_sweep[transition][slack_key] - reference_sweep[transition][slack_key])
+        at_handoff = interpolate(points, swept, transitions[port][edge])
+        raised = max(0.0, change - at_handoff)
+        tables[key] = ([value + raised for value in swept], raised, at_handoff + raised - change)
+    return points, tables
+
+
+def edit_liberty(text, changes, tables, sweep):
+    """The Liberty text with each table of a change moved by it, and each scalar constraint
+    that has a transition table replaced by that table, indexed as the template."""
     lines = text.split("\n")
     stack = []
     applied = defaultdict(int)
@@ -103,7 +180,7 @@ def edit_liberty(text, changes):
         stripped = line.strip()
         opened = re.fullmatch(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', stripped)
         if opened:
-            stack.append({"group": opened.group(1), "name": opened.group(2)})
+            stack.append({"group": opened.group(1), "name": opened.group(2), "line": index})
             continue
         if stripped == "}":
             if not stack:
@@ -134,8 +211,18 @@ def edit_liberty(text, changes):
         values = re.fullmatch(r'values\("([^"]*)"\);', stripped)
         if not values:
             raise HandoffError(f"Liberty line {index + 1}: cannot read '{stripped}'")
-        moved = ",".join(f"{float(value) + changes[key]:.5f}" for value in values.group(1).split(","))
-        lines[index] = line[: len(line) - len(line.lstrip())] + f'values("{moved}");'
+        indent = line[: len(line) - len(line.lstrip())]
+        if key in tables:
+            opening = lines[stack[-1]["line"]]
+            if "(scalar)" not in opening or "," in values.group(1):
+                raise HandoffError(f"Liberty line {index + 1}: {table} of {key[0]} is not a scalar")
+            value = float(values.group(1))
+            lines[stack[-1]["line"]] = opening.replace("(scalar)", f"({TABLE_TEMPLATE})")
+            moved = ", ".join(f"{value + change:.5f}" for change in tables[key][0])
+            lines[index] = indent + f'values("{moved}");'
+        else:
+            moved = ",".join(f"{float(value) + changes[key]:.5f}" for value in values.group(1).split(","))
+            lines[index] = indent + f'values("{moved}");'
         applied[key] += 1
     if stack:
         raise HandoffError("Liberty text ends inside a group")
@@ -145,6 +232,14 @@ def edit_liberty(text, changes):
         raise HandoffError(f"the view has no table for {len(missing)} corrections, such as {missing[:3]}")
     if doubled:
         raise HandoffError(f"the view has several tables for {len(doubled)} corrections, such as {doubled[:3]}")
+    if tables:
+        cell = next((index for index, line in enumerate(lines) if re.match(r"\s*cell\s*\(", line)), None)
+        if cell is None:
+            raise HandoffError("the view holds no cell")
+        lines[cell:cell] = [f"  lu_table_template({TABLE_TEMPLATE}) {{",
+                            "    variable_1 : constrained_pin_transition;",
+                            '    index_1("' + ", ".join(f"{point:.5f}" for point in sweep) + '");',
+                            "  }"]
     return "\n".join(lines)
 
 
@@ -163,8 +258,8 @@ def flat_env(args, role, sdc_files):
     }
 
 
-def split_sdc(path, view_path, drive_path):
-    """The hand-off SDC without its driving cells, and those alone."""
+def split_sdc(path, view_path, drive_path, clock_drive_path):
+    """The hand-off SDC without its driving cells, those alone, and those on the clock inputs alone."""
     text = "\n".join(read_lines(path)) + "\n"
     drives = [words for kind, _, _, words in commands(text) if kind == "command" and words[0] == "set_driving_cell"]
     if not drives:
@@ -176,6 +271,8 @@ def split_sdc(path, view_path, drive_path):
         handle.write("\n".join(kept) + "\n")
     with open(drive_path, "w") as handle:
         handle.write("\n".join(" ".join(words) for words in drives) + "\n")
+    with open(clock_drive_path, "w") as handle:
+        handle.write("\n".join(command for _, _, command in clock_drives(text, path)) + "\n")
     return derates(commands(text))
 
 
@@ -194,18 +291,22 @@ def generate(args):
     for mode in args.modes:
         view_sdc = os.path.join(args.work, f"{args.level}_{mode}_view.sdc")
         drive_sdc = os.path.join(args.work, f"{args.level}_{mode}_drive.sdc")
-        early, late = split_sdc(sdc[mode], view_sdc, drive_sdc)
+        clock_drive_sdc = os.path.join(args.work, f"{args.level}_{mode}_clock_drive.sdc")
+        early, late = split_sdc(sdc[mode], view_sdc, drive_sdc, clock_drive_sdc)
         for role in args.corner:
             if role not in liberty or role not in stdcell:
                 raise HandoffError(f"no Liberty given for the {role} corner")
             require(liberty[role].split() + [stdcell[role]])
             name = f"{args.level}_{mode}_{role}"
             stem = os.path.join(args.work, name)
+            sweep = library_transitions(stdcell[role])
+            swept = {"VIEW_SWEEP": " ".join(f"{point:.5f}" for point in sweep), "VIEW_SWEEP_DRIVE": clock_drive_sdc,
+                     "VIEW_DRIVE": drive_sdc}
             env = {
                 "VIEW_LOAD": args.load, "VIEW_CORNER": role, "VIEW_MODE": mode, "VIEW_THREADS": args.threads,
                 "VIEW_PINS": stem + "_level.txt", "VIEW_RAW": stem + "_raw.lib", "VIEW_LIBRARY": name,
                 "VIEW_CELL": args.level, "VIEW_FIGURES_SCRIPT": figures_script, "VIEW_INTERFACES": args.interfaces,
-                "VIEW_DRIVE": drive_sdc,
+                "VIEW_SWEEP_PINS": stem + "_level_sweep.txt", **swept,
             }
             if args.load == "flat":
                 env.update(flat_env(args, role, [view_sdc, os.path.abspath(args.time_once)]))
@@ -219,7 +320,8 @@ def generate(args):
                 env.update({"VIEW_TOP": args.level, "VIEW_NETLIST": args.netlist, "VIEW_LIBERTY": liberty[role],
                             "VIEW_SPEF": spef[role], "VIEW_SDC": view_sdc})
             view_jobs.append((stem + "_level", {key: str(value) for key, value in env.items()}))
-            views.append((mode, role, name, stem, sdc[mode], early, late))
+            views.append({"mode": mode, "role": role, "name": name, "stem": stem, "view_sdc": view_sdc,
+                          "swept": swept, "sweep": sweep, "early": early, "late": late})
 
     print(f"==== {args.level}: raw views and the level's port slacks")
     run_sessions(view_jobs, args.flat_parallel if args.load == "flat" else args.parallel,
@@ -227,11 +329,13 @@ def generate(args):
 
     model_netlist = wrapper(args.netlist, args.level, os.path.join(args.work, f"{args.level}_model.v"))
     model_jobs = []
-    for mode, role, name, stem, mode_sdc, _, _ in views:
+    for view in views:
+        stem = view["stem"]
         model_jobs.append((stem + "_model", {
-            "VIEW_LOAD": "level", "VIEW_CORNER": role, "VIEW_MODE": mode, "VIEW_THREADS": str(args.threads),
-            "VIEW_PINS": stem + "_model.txt", "VIEW_TOP": f"{args.level}_model", "VIEW_NETLIST": model_netlist,
-            "VIEW_LIBERTY": f"{stdcell[role]} {stem}_raw.lib", "VIEW_SDC": mode_sdc,
+            "VIEW_LOAD": "level", "VIEW_CORNER": view["role"], "VIEW_MODE": view["mode"],
+            "VIEW_THREADS": str(args.threads), "VIEW_PINS": stem + "_model.txt", "VIEW_TOP": f"{args.level}_model",
+            "VIEW_NETLIST": model_netlist, "VIEW_LIBERTY": f"{stdcell[view['role']]} {stem}_raw.lib",
+            "VIEW_SDC": view["view_sdc"], "VIEW_SWEEP_PINS": stem + "_model_sweep.txt", **view["swept"],
         }))
     print(f"==== {args.level}: raw views as one cell")
     run_sessions(model_jobs, args.parallel, script="handoff_views.tcl", result_key="VIEW_PINS")
@@ -247,33 +351,59 @@ def generate(args):
         "two slacks to the setup and hold value of each input, data edge and clock, and to the clock-to-output "
         "table of each output, edge and clock.", 76)
     report += [""] + textwrap.wrap(
-        "The corrections are measured, not modelled. They hold for the hand-off SDC of the view's mode as it "
-        "stands: its derates, its driving cell on every input and its output loads. The table below gives their "
-        "range (ns, added to the view's values) and the largest pessimism left at a port (ns, the level's slack "
-        "less the corrected view's). The list after it gives every corrected arc with the raw view's slack, the "
-        "level's slack, the change and the pessimism left.", 76)
+        "write_timing_model gives each input a scalar setup and hold. Both sessions also timed every data input "
+        "with set_input_transition at each input transition of the standard-cell delay and constraint tables "
+        "of the corner and midway between them, the clock inputs keeping the hand-off driving cell, and each "
+        "scalar became a table over the constrained pin's transition with the correction measured at each of "
+        "them. Where the correction "
+        "measured under the hand-off SDC is larger than the table gives at the transition that the hand-off "
+        "driving cell gives at the view's pin, the whole table was raised by the difference. A raised table "
+        "is pessimistic by its raise at a set transition, and a table left as measured is pessimistic under the "
+        "hand-off SDC by the difference, so that neither is optimistic.", 76)
+    report += [""] + textwrap.wrap(
+        "The corrections are measured, not modelled. They hold for the hand-off SDC of the view's mode: its "
+        "derates, its clock driving cell and its output loads, with the data inputs driven by its driving cell "
+        "or at the transitions of the tables. The first table below gives their range at the hand-off SDC "
+        "(ns, added to the view's values) and the largest pessimism left there at a port (ns, the level's "
+        "slack less the corrected view's). The second gives the range of the input corrections at each "
+        "transition of the sweep, and the third the number of input tables raised, the largest raise and the "
+        "largest pessimism left at the hand-off SDC by an input table. The lists after them give every "
+        "corrected arc with the raw view's slack, the level's slack, the change and the pessimism left, and "
+        "every input table as its raise and its changes, raise included, at the transitions of the sweep.", 76)
     summary = [f"{'mode':5s} {'corner':6s} {'arc':6s} {'check':5s} {'count':>5s} {'least':>8s} {'most':>8s} "
                f"{'left':>7s}"]
+    swept_summary = [f"{'mode':5s} {'corner':6s} {'check':5s} {'transition':>10s} {'count':>5s} {'least':>8s} "
+                     f"{'most':>8s}"]
+    raise_summary = [f"{'mode':5s} {'corner':6s} {'check':5s} {'count':>5s} {'raised':>6s} {'most':>8s} {'left':>7s}"]
     details = [f"{'mode':5s} {'corner':6s} {'dir':3s} {'port':16s} {'edge':4s} {'check':5s} {'clock':8s} "
                f"{'raw':>9s} {'level':>9s} {'change':>8s} {'left':>7s}"]
-    for mode, role, name, stem, _, early, late in views:
-        reference, wires = read_pins(stem + "_level.txt")
-        model, _ = read_pins(stem + "_model.txt")
+    table_lines = [f"{'mode':5s} {'corner':6s} {'port':16s} {'edge':4s} {'check':5s} {'clock':8s} {'raise':>7s} "
+                   "transition:change"]
+    for view in views:
+        mode, role, name, stem = view["mode"], view["role"], view["name"], view["stem"]
+        reference, wires, _, _ = read_pins(stem + "_level.txt")
+        model, _, transitions, _ = read_pins(stem + "_model.txt")
+        reference_sweep = read_pins(stem + "_level_sweep.txt")[3]
+        model_sweep = read_pins(stem + "_model_sweep.txt")[3]
         if args.load == "flat":
             check_wires(wires, args.instances.split(), pairs(args.part_spef, "partition parasitics")[role])
         if not reference:
             raise HandoffError(f"{stem}_level.txt: no port is timed")
         try:
-            changes, rows = corrections(reference, model, early, late)
+            changes, rows = corrections(reference, model, view["early"], view["late"])
+            points, tables = transition_tables(changes, transitions, model_sweep, reference_sweep)
         except HandoffError as error:
             raise HandoffError(f"{name}: {error}")
+        if points != view["sweep"]:
+            raise HandoffError(f"{name}: the sessions were timed at {points}, not at {view['sweep']}")
 
         with open(stem + "_raw.lib") as handle:
             text = handle.read()
-        text = edit_liberty(text, changes)
+        text = edit_liberty(text, changes, tables, points)
         note = (f"{name}.lib: {args.level} in {mode} mode at the {role} corner, for {args.level}_{mode}.sdc. "
                 "Written by write_timing_model from the sign-off netlist and parasitics, with the setup, hold and "
-                "clock-to-output values of every port corrected against the level's own timing by "
+                "clock-to-output values of every port corrected against the level's own timing, and the setup "
+                "and hold of every input made tables over its transition, by "
                 f"scripts/handoff_liberty.py (see {args.level}_liberty_corrections.txt), {args.origin}.")
         text, count = re.subn(r'comment(\s*): "";', lambda found: f'comment{found.group(1)}: "{note}";', text, 1)
         if count != 1:
@@ -285,6 +415,8 @@ def generate(args):
         groups = defaultdict(list)
         for direction, port, edge, check, clock, raw, level, change, left in rows:
             arc = "input" if direction == "in" else "output"
+            if arc == "input":
+                left = tables[(port, clock, check, f"{edge}_constraint")][2]
             groups[(arc, check)].append((change, left))
             details.append(f"{mode:5s} {role:6s} {direction:3s} {port:16s} {edge:4s} {check:5s} {clock:8s} "
                            f"{raw:9.4f} {level:9.4f} {change:8.4f} {round(left, 4) + 0.0:7.4f}")
@@ -292,11 +424,28 @@ def generate(args):
             changed = [change for change, _ in values]
             summary.append(f"{mode:5s} {role:6s} {arc:6s} {check:5s} {len(values):5d} {min(changed):8.4f} "
                            f"{max(changed):8.4f} {round(max(left for _, left in values), 4) + 0.0:7.4f}")
-        print(f"{args.level} {mode} {role}: {len(changes)} arcs corrected, "
+
+        by_check = defaultdict(list)
+        for (port, clock, check, table), (swept, raised, left) in sorted(tables.items()):
+            by_check[check].append((swept, raised, left))
+            table_lines.append(f"{mode:5s} {role:6s} {port:16s} {table.split('_')[0]:4s} {check:5s} {clock:8s} "
+                               f"{raised:7.4f} " + " ".join(f"{point:.4f}:{change:+.4f}"
+                                                            for point, change in zip(points, swept)))
+        for check, entries in sorted(by_check.items()):
+            for column, point in enumerate(points):
+                values = [swept[column] for swept, _, _ in entries]
+                swept_summary.append(f"{mode:5s} {role:6s} {check:5s} {point:10.4f} {len(values):5d} "
+                                     f"{min(values):8.4f} {max(values):8.4f}")
+            raises = [raised for _, raised, _ in entries]
+            raise_summary.append(f"{mode:5s} {role:6s} {check:5s} {len(entries):5d} "
+                                 f"{sum(1 for raised in raises if raised > 0):6d} {max(raises):8.4f} "
+                                 f"{round(max(left for _, _, left in entries), 4) + 0.0:7.4f}")
+        print(f"{args.level} {mode} {role}: {len(changes)} arcs corrected, {len(tables)} input tables, "
               f"wrote {shown(os.path.join(args.out, name + '.lib'))}")
 
     with open(args.report, "w") as handle:
-        handle.write("\n".join(report + [""] + summary + [""] + details) + "\n")
+        handle.write("\n".join(report + [""] + summary + [""] + swept_summary + [""] + raise_summary + [""]
+                               + details + [""] + table_lines) + "\n")
     print(f"handoff_liberty: wrote {shown(args.report)}")
 
 

@@ -202,3 +202,15 @@ foreach instance [optional HANDOFF_WIRES] {
 
 puts $out end
 close $out
+
+# Transition at each data input, driven as the SDC drives it
+set transitions [optional HANDOFF_TRANSITIONS]
+if {$transitions ne ""} {
+    set handle [open $transitions w]
+    foreach port [all_inputs -no_clocks] {
+        puts $handle [format "transition %s %.6f %.6f" [get_full_name $port] \
+            [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+    }
+    puts $handle end
+    close $handle
+}

@@ -121,16 +121,9 @@ if {$raw ne ""} {
     dict for {clock ports} $figures {
         set_clock_tree_path $raw $clock $ports
     }
-
-    foreach sdc [readable [setting VIEW_DRIVE]] {
-        read_sdc $sdc
-    }
 }
 
 # ================================================================== port slacks
-
-set out [open $view(pins) w]
-puts $out "session $view(load) $view(corner) $view(mode)"
 
 # Worst slack of each port, edge at the port, check and clock: the
 # capture clock of an input, the launch clock of an output. Paths under a
@@ -152,7 +145,7 @@ proc worst_by_clock {direction side options} {
     return [list $worst $by_delay]
 }
 
-proc port_slacks {out direction ports} {
+proc port_slacks {out direction ports {tag pin}} {
     foreach port $ports {
         set name [get_full_name $port]
         foreach edge {rise fall} {
@@ -167,15 +160,47 @@ proc port_slacks {out direction ports} {
                     }
                 }
                 dict for {clock slack} $worst {
-                    puts $out [format "pin %s %s %s %s %s %.6f" $direction $name $edge $check $clock $slack]
+                    puts $out [format "%s %s %s %s %s %s %.6f" $tag $direction $name $edge $check $clock $slack]
                 }
             }
         }
     }
 }
 
+# Input slacks at each transition of the sweep, with the clock inputs
+# driven as the hand-off SDC drives them. The driving cells of the data
+# inputs are read after the sweep, since a driving cell overrides
+# set_input_transition.
+set sweep [optional VIEW_SWEEP]
+if {$sweep ne ""} {
+    foreach sdc [readable [setting VIEW_SWEEP_DRIVE]] {
+        read_sdc $sdc
+    }
+    set swept [open [setting VIEW_SWEEP_PINS] w]
+    puts $swept "session $view(load) $view(corner) $view(mode)"
+    foreach transition $sweep {
+        set_input_transition $transition [all_inputs -no_clocks]
+        port_slacks $swept in [all_inputs -no_clocks] "sweep $transition"
+    }
+    puts $swept end
+    close $swept
+}
+
+foreach sdc [optional VIEW_DRIVE] {
+    read_sdc [readable $sdc]
+}
+
+set out [open $view(pins) w]
+puts $out "session $view(load) $view(corner) $view(mode)"
+
 port_slacks $out in [all_inputs -no_clocks]
 port_slacks $out out [all_outputs]
+
+# Transition at each data input under the driving cells
+foreach port [all_inputs -no_clocks] {
+    puts $out [format "transition %s %.6f %.6f" [get_full_name $port] \
+        [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+}
 
 # Wire capacitance of each block instance of a flat load, against the
 # block's parasitics file
