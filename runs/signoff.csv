@@ -1,30 +1,17 @@
 name,figure,value
 hpb_part,bench_events_per_cycle,1.9393
-hpb_part,cell_area_um2,286124
+hpb_part,cell_area_um2,271253
 hpb_part,core_area_um2,1.21714e+06
 hpb_part,die_area_um2,1.2454e+06
 hpb_part,excepted_endpoints,0
 hpb_part,exceptions,4
-hpb_part,hold_slack_ns,0.060687
+hpb_part,hold_slack_ns,0.064896
 hpb_part,period_ns,8.47
-hpb_part,power_mw,22.3049
-hpb_part,setup_slack_ns,0.083967
-hpb_part,synth_cells,15383
-hpb_part,timed_endpoints,7786
-hpb_part,wire_length_um,1.01407e+06
-hpb_part_eco,bench_events_per_cycle,1.9393
-hpb_part_eco,cell_area_um2,286124
-hpb_part_eco,core_area_um2,1.21714e+06
-hpb_part_eco,die_area_um2,1.2454e+06
-hpb_part_eco,excepted_endpoints,0
-hpb_part_eco,exceptions,4
-hpb_part_eco,hold_slack_ns,0.060688
-hpb_part_eco,period_ns,8.47
-hpb_part_eco,power_mw,22.3048
-hpb_part_eco,setup_slack_ns,0.083291
-hpb_part_eco,synth_cells,15383
-hpb_part_eco,timed_endpoints,7786
-hpb_part_eco,wire_length_um,1.01409e+06
+hpb_part,power_mw,15.9378
+hpb_part,setup_slack_ns,0.049579
+hpb_part,synth_cells,14604
+hpb_part,timed_endpoints,7802
+hpb_part,wire_length_um,1.01045e+06
 hpb_top,bench_events_per_cycle,1.9393
 hpb_top,cell_area_um2,501487
 hpb_top,core_area_um2,6.44474e+06
