@@ -49,7 +49,11 @@ set_propagated_clock [all_clocks]
 # ================================================================== tree plan
 
 # Sizes and balance of clk_core at the slow corner. The queue entries'
-# gates are balanced to the other registers, ahead of the gate.
+# gates are balanced to the other registers, ahead of the gate. Trunk nets
+# keep 0.06 ns of slew: at 0.12 ns the trunk to the partition pins took
+# 2.2 ns, and the tree builder, which balances the top's registers to the
+# partitions' 2.3 ns of internal latency, put them up to 5.04 ns from the
+# pin against the 5.1 ns cap.
 source [file join [file dirname [info script]] clock_plan.tcl]
 
 move_tree_off_macros 6
@@ -57,9 +61,9 @@ detailed_placement
 estimate_parasitics -placement
 report_tree_cells "built"
 tree_structure clk_core
-size_tree 0.25 0.12
-balance_tree 0.05 0.25 0.12 3
-trim_extremes 0.40 0.25 0.12 300
+size_tree 0.25 0.06
+balance_tree 0.05 0.25 0.06 3
+trim_extremes 0.40 0.25 0.06 300
 
 # Each partition's registers are brought to the top registers' median,
 # the partition's pin leading it by the view's latency, with buffers ahead
