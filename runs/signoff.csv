@@ -13,16 +13,16 @@ hpb_part,synth_cells,14604
 hpb_part,timed_endpoints,7802
 hpb_part,wire_length_um,1.01045e+06
 hpb_top,bench_events_per_cycle,1.9393
-hpb_top,cell_area_um2,501487
+hpb_top,cell_area_um2,473818
 hpb_top,core_area_um2,6.44474e+06
 hpb_top,die_area_um2,6.44624e+06
-hpb_top,excepted_endpoints,1836
+hpb_top,excepted_endpoints,1844
 hpb_top,exceptions,10
-hpb_top,hold_slack_ns,0.056091
+hpb_top,hold_slack_ns,0.05239
 hpb_top,max_delays_ns,8.47
 hpb_top,period_ns,8.47
-hpb_top,power_mw,149.448
-hpb_top,setup_slack_ns,0.224293
-hpb_top,synth_cells,24064
-hpb_top,timed_endpoints,19388
-hpb_top,wire_length_um,1.74107e+06
+hpb_top,power_mw,111.626
+hpb_top,setup_slack_ns,0.077009
+hpb_top,synth_cells,22140
+hpb_top,timed_endpoints,19444
+hpb_top,wire_length_um,1.6923e+06
