@@ -348,6 +348,7 @@ pins_watts = wire_watts = 0.0
 pins_pf = wire_pf = 0.0
 load_watts, load_pf, load_count = defaultdict(float), defaultdict(float), Counter()
 driven = set()
+unloaded = []
 for net, record in nets.items():
     listed = sum(load[3] for load in loads[net])
     if abs(listed - record["pins"]) > 0.01 * max(record["pins"], 1e-6):
@@ -355,6 +356,9 @@ for net, record in nets.items():
     if record["driver"] == "-":
         continue
     driven.add(record["driver"])
+    if net not in spef_wires and not loads[net] and record["pins"] == 0:
+        unloaded.append(f"{net} (driven by {record['driver']})")
+        continue
     if net not in spef_wires:
         fail(f"net {net} has no *D_NET in the parasitics")
     if abs(spef_wires[net] - record["wire"]) > 0.01 * max(spef_wires[net], 1e-4):
@@ -435,6 +439,8 @@ if block:
 text = [title, f"internal {values['internal_power_mw']:.3f} mW, switching {values['switching_power_mw']:.3f} mW, "
         f"leakage {values['leakage_power_mw']:.4f} mW (report); instance rows {rows_sum:.3f} mW"]
 text.append(f"clock network from {', '.join(report['clocks'])}: {len(nets)} nets, {len(cells)} cells")
+if unloaded:
+    text.append("clock nets with a driver and no load, so no wire: " + ", ".join(unloaded))
 if others:
     text.append("tree cells not named clkbuf_*: " + ", ".join(f"{name} ({cells[name][0]})" for name in others))
 rst = []
