@@ -8,10 +8,9 @@ Larvikite-HPB integration notes
 =================================
 
 ``hpb_top`` is delivered as a hard macro. The figures below come from run
-SO4 (``make signoff`` from a clean checkout of commit a2471c9, release
-1.1), whose sign-off runs of both levels and of the partition's antenna
-repair pass with the release bars. Each table names the
-part of that run that measured it.
+SO5 (``make signoff`` from a clean checkout of the release 1.2 commit),
+whose sign-off runs of both levels pass with the release bars. Each table
+names the part of that run that measured it.
 
 1. Block
 ========
@@ -294,10 +293,29 @@ Chains 0 and 1 belong to ``u_part0``, 2 and 3 to ``u_part1``, 4 and 5 to
 ========
 
 At the sustained workload of the testbench (1.94 events per cycle) and
-the typical corner, the block takes 149.45 mW, of which the SRAMs take
-99.07 mW and the clock trees 21.77 mW (sign-off ``power`` of the top, with
-each partition counted at its own run's 22.30 mW). Leakage is under
-0.01 mW at typical.
+the typical corner, the block takes 111.63 mW (sign-off ``power`` of the
+top, which counts each partition at its own run's figure). The groups are
+given in the table below in mW, by ``make power-breakdown``. Leakage is
+under 0.01 mW at typical.
+
+====================  ==============  ===========  =========================
+Group                 Each partition  Top's own    Block (four partitions
+                                                   and the top)
+====================  ==============  ===========  =========================
+Clock network         4.314           11.114       28.37
+Sequential            7.682           20.466       51.19
+Combinational         3.557           6.442        20.67
+SRAMs                 0.386           9.853        11.40
+Total                 15.938          47.875       111.63
+====================  ==============  ===========  =========================
+
+In release 1.1 the block took 149.45 mW, of which 59.4 mW was clock
+network. Release 1.2 gates the clock of the top's queue entries and of
+each partition's intake FIFO and drain buffer entries, which are loaded
+in about 11% and 1% of the workload's cycles, and builds both trees from
+buffers sized to their loads. The clock gates' enables follow the event
+rate, so a workload with more events per cycle takes more power in the
+gated registers.
 
 7. Antennas
 ===========
@@ -306,65 +324,34 @@ Both LEF abstracts give each signal pin the gate area (``ANTENNAGATEAREA``)
 and diffusion area (``ANTENNADIFFAREA``) of the cells its net reaches
 inside the block, summed from the kit's cell LEF. The chip's antenna check
 of nets into the block can therefore count the block's gates. Every input
-of the partition carries an ``sg13g2_antennanp`` diode beside its pin, and
-6 of the top's 149 inputs carry one.
+of the partition carries an ``sg13g2_antennanp`` diode beside its pin.
 
 The antenna checks run on the delivered layout are listed in the table
-below. Each passes at both levels.
+below. The first three pass at both levels.
 
 =====================================  ==========================  ==================================
 Check                                  Layout                      Run
 =====================================  ==========================  ==================================
-The flow's ``check_antennas``          every routed database       each routing stage, and the
-                                                                   antenna repair
-Sign-off ``antenna`` (the same rule    final database, each level  sign-off, SO4
+The flow's ``check_antennas``          every routed database       each routing stage, after repair
+                                                                   with a 10% ratio margin
+Sign-off ``antenna`` (the same rule    final database, each level  sign-off, SO5
 in the technology LEF)
 The kit's KLayout antenna deck         final GDS, each level, the  sign-off ``drc`` check, item
-(``antenna.drc`` of the installed      partition merged into the   ``own/antenna``, SO4
+(``antenna.drc`` of the installed      partition merged into the   ``own/antenna``, SO5
 kit, as installed)                     top's
-Antenna margin of the repaired nets    repaired partition          ``make antenna-margin``, SO4
+Antenna margin, every net, 10% below   final database, each level  ``make antenna-margin``, SO5
+each required ratio                    (partition pins through
+                                       the LEF at the top)
 =====================================  ==========================  ==================================
 
-7.1 Repair of the released partition
-------------------------------------
-
-A stricter copy of the kit's deck, in which a diode protects a gate only
-on a layer that already joins them, was run once on the release 1.0 GDS
-of both levels. That finding, from a copy that is not part of the
-project, named eight gates on four nets inside the partition at
-cumulative ratios of 200.1 to 217.7 against 200. The kit's deck as
-installed and ``check_antennas`` pass those nets, but the exposure is
-real: while the lower layers are etched, each gate sees a long wire whose
-driver is joined only on a higher layer. Three of the nets run on Metal2
-into a bank input (``A_DIN[7]`` of pair 1 bank 1, ``A_ADDR[4]`` and
-``A_ADDR[6]`` of pair 0 bank 0) and join their driver through Metal3. The
-fourth feeds a ``nand3`` input over 230 um of Metal3 and joins its driver
-through Metal4.
-
-Release 1.1 repairs them on the release database by a metal-only stage
-(``make antenna-part``). The three bank inputs get a Metal4 jumper over
-the two gcells next to the pin, and the ``nand3`` input runs on Metal5
-and drops to the gate on Metal4. No cell, fill, pin or other net changes.
-The highest ratio of the four nets, as ``check_antennas`` computes it,
-fell from 199.4 to 24.7. The table below gives each net's highest ratio
-against the 200 allowed on a layer where no diffusion is joined yet
-(``make antenna-margin``, which requires 10% margin on every layer).
-
-=====================================================  ======================  ======================
-Net                                                    Release 1.0             Repaired
-=====================================================  ======================  ======================
-``u_histogram/g_pair[1].g_bank[1].u_ram/net2746``      188.7 (Metal2)          4.7 (Metal3)
-``u_histogram/g_pair[0].g_bank[0].u_ram/net2640``      144.8 (Metal2)          1.8 (Metal3)
-``u_histogram/g_pair[0].g_bank[0].u_ram/net2636``      142.0 (Metal2)          9.3 (Metal3)
-``u_histogram/_0705_``                                 199.4 (Metal3)          24.7 (Metal4)
-=====================================================  ======================  ======================
-
-The repair leaves the partition's LEF and netlist as they were, so the top
-is not placed or routed again. The top's GDS is streamed again with the
-repaired partition merged, and the top's sign-off runs in full on it:
-DRC, LVS and both antenna checks on the merged layout, and timing with the
-repaired partition's views. Flat timing, insertion delay, bank clocks and
-the IR sum are run again on the repaired partition's parasitics.
+The margin check finds 11 partition nets (up to 198.71 against 200, on
+Metal4) and 15 top nets (up to 197.51 against 200, on Metal3) above 90% of
+a required cumulative ratio, on which the flow's repair placed no diode.
+They pass every rule above. Every net that touches a partition pin at the
+top keeps a margin of 70% or more (the worst is ``u_queue2.q_valid``,
+58.97 against 200), so the nets above 90% lie inside each level. Release 1.1 repaired four named
+partition nets by a metal-only stage on its database; that stage was
+retired with the new layouts of release 1.2.
 
 8. Views
 ========
@@ -387,8 +374,10 @@ LEF abstract                ``write_abstract_lef`` on the final database, with
 Liberty, func and shift,    ``write_timing_model`` in a session of one corner
 slow, typ, fast             and mode, from the sign-off netlist and
                             parasitics, corrected port by port to the block's
-                            own timing (section 3.1). The clock tree path gives
-                            the port-register arrival (section 2.1).
+                            own timing, with each input's setup and hold as
+                            a table over its transition (section 3.1). The
+                            clock tree path gives the port-register arrival
+                            (section 2.1).
 Liberty corrections         Every corrected arc with its raw and measured
                             slack (section 3.1).
 Netlists                    From the final database: logical (without fill and

@@ -249,6 +249,11 @@ Sum                                    4.60 ns  4.83 ns
 Reserve to the 5.1 ns limit            0.50 ns  0.27 ns
 =====================================  =======  =======
 
+The trees of release 1.2 split the insertion differently: the top's
+segment takes up to 1.86 ns and the partition's up to 2.76 ns (timed in the
+partition alone), derated, beyond its share, while the flat insertion of
+4.49 ns at the latest sink holds the limit.
+
 The top's own registers are balanced to the partition registers on the
 partition's data ports, which are the registers that the top exchanges data
 with. The partition's timing views give the mean arrival at those registers

@@ -19,7 +19,7 @@ commit a2471c9 (``hpb_part_eco``, the partition as released, and
 ``scripts/clock_caps.tcl`` made the power tables (``make power-breakdown``
 from ``scripts/power.mk``, with ``PART_SIGNOFF`` and ``TOP_SIGNOFF`` set to
 the saved runs), and ``tests/power/load_shares.sh`` made the register load
-shares (``make load-shares``).
+shares (``make load-shares-r11``, with ``R11_PART`` and ``R11_TOP`` naming the saved runs).
 
 Power by group
 --------------
