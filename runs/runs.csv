@@ -73,3 +73,11 @@ C6,both,test (CI),a2471c9,,,,,,,"clean-checkout CI run, empty HOME, 9 min 17 s: 
 SO4b,both,make signoff (1.0 stages prebuilt),a2471c9,0.083,,0.056,0,0,,"clean clone whose build/ held the release 1.0 stages made there from ad4aad9 (same stage inputs): make signoff SIGNOFF_CORES=4, every step passed in 45 min 12 s; SIGNOFF PASS with --release at hpb_part (30), hpb_part_eco (31) and hpb_top (31); repaired DEF equal to E1's"
 SO4,both,make signoff (release 1.1),a2471c9,0.083,,0.056,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 8 sign-off cores: every step passed in 125 min 27 s; signoff run --release: SIGNOFF PASS at hpb_part (30 checks), hpb_part_eco (31) and hpb_top (31), nothing pending, the kit's antenna deck clean on all three GDS files; every own check passes (antenna margin among them); make handoff from the repaired partition passes; make compare-views passes on 145 rows, no port over 0.05 ps optimistic; figures equal to runs/signoff.csv; DEF and netlists equal to E1, S10 and S11"
 C7,both,test (CI),4c9eef9,,,,,,,"clean-checkout CI run, empty HOME, 8 min 23 s: every step passed (rc 0)"
+X1,hpb_part,clock tree (experiments),a9ea373,,,,,,,"tree stage on the gated placement, slow corner, placement parasitics: the builder's tree of buf_16 spread late register arrivals 0.38 ns before legalizing and 0.74 ns after, 38 tree buffers moved over 20 um (up to 265 um off the banks); buf_4 leaves under a buf_16 trunk 0.65 ns; the builder's -obstruction_aware (0.71 ns) and -balance_levels changed it by 0.03 ns or less"
+X2,hpb_part,clock tree (plan),05b9258,,,,,,,"plan: tree cells over a bank moved to its nearer side in x, sized to load, balanced to the median, extremes trimmed: register spread 0.35 to 0.39 ns at the tree stage"
+X3,hpb_part,clock tree (plan as released),ddb7870,,,,,,,"tree cells over a bank moved to the side nearest their nets, no dummy loads: register spread 0.29 ns at the tree stage (283 buf_4, 55 buf_8, 48 buf_16); 0.517 ns on the routed layout (make clock-spread)"
+X4,hpb_part,routed clock trim (withdrawn),,,,,,,,"a stage on the routed partition put 9 buffers ahead of early branches and gates, then a repair round against a 260 fF limit: two new clock nets open in sign-off (routing, lvs) and 15 drivers over their capacitance limit; withdrawn"
+X5,hpb_top,clock tree (trunk slew),5bad7ab,,,,,,,"top tree stage with the final partition views (2.31 ns internal latency): trunk slew 0.12 ns put the top's registers 3.85 to 5.04 ns from the pin; 0.08 ns 4.11 to 4.58 ns; 0.06 ns 3.97 to 4.36 ns (586 buf_4, 177 buf_8, 126 buf_16), taken"
+S12,hpb_part,sign-off (record),40f630c,0.0496,,0.0649,0,0,271253,"signoff run --record on the working build: SIGNOFF PASS, 29 checks; 15.94 mW, clock 4.31 mW (9.42), sequential 7.68 mW; runs/signoff.csv rewritten"
+S13,hpb_top,sign-off (record),43c5866,0.0770,,0.0524,0,0,473820,"signoff run --record on the working build: SIGNOFF PASS, 30 checks, levels on S12; block 111.63 mW (149.45), top clock 11.11 mW (21.77); runs/signoff.csv rewritten"
+C8,both,test (CI),5bad7ab,,,,,,,"clean-checkout CI run, empty HOME, 10 min 37 s: every step passed (rc 0), the entry gate checks among them"
