@@ -101,26 +101,28 @@ clock tree path of each clock pin, the mean arrival at the port registers
 ==============  ========  ========  ========  ===========================
 Clock           slow      typical   fast      Liberty, slow (max / min)
 ==============  ========  ========  ========  ===========================
-``clk_core``    2.455 ns  1.571 ns  1.084 ns  2.346 / 2.093 ns
-``clk_rd``      0.620 ns  0.393 ns  0.265 ns  0.502 / 0.448 ns
+``clk_core``    4.080 ns  2.523 ns  1.682 ns  3.986 / 3.571 ns
+``clk_rd``      0.639 ns  0.401 ns  0.267 ns  0.527 / 0.466 ns
 ==============  ========  ========  ========  ===========================
 
 ``clk_core`` reaches every flop and SRAM clock pin of the block between
-1.839 and 3.150 ns after the pin at the slow corner, within the 5.1 ns cap,
-through both levels (own check ``make insertion-delay``, flat).
+3.111 and 4.494 ns after the pin at the slow corner, within the 5.1 ns cap,
+through both levels (own check ``make insertion-delay``, flat). Release
+1.2 builds the trees from smaller buffers, so these arrivals are about
+1.6 ns later than in release 1.1 (2.455 ns mean at slow).
 
 2.2 Balancing the neighbours
 ----------------------------
 
 The chip must clock the neighbours' registers that exchange data with the
 block at the block's port-register arrival, that is, at the arrival of
-``clk_core`` at the block pin plus the figure of section 2.1 (2.455 ns at
+``clk_core`` at the block pin plus the figure of section 2.1 (4.080 ns at
 slow), and likewise for ``clk_rd``. A tree builder that reads the Liberty's
 clock tree path does this. Where the chip balances its neighbours' own sinks
 to the full 5.1 ns insertion figure, the block's ``clk_core`` pin must be
-driven about 2.65 ns at slow after the neighbours' clock pins. A chip tree
+driven about 1.02 ns at slow after the neighbours' clock pins. A chip tree
 that clocks the block pin together with the neighbours' pins leaves the
-block's registers 2.6 ns early, and the port budgets do not then hold.
+block's registers 1.0 ns early, and the port budgets do not then hold.
 
 3. Port timing
 ==============
@@ -161,22 +163,23 @@ values, and it must run without the driving cell of the clock pin, so the
 internal clock paths start from an ideal edge. The raw views are
 therefore optimistic by the amounts in the table below, each the raw
 view's worst slack at a port less the block's, the largest over the
-ports of the group, in ps, under the hand-off SDC. These are release
-1.1's figures, from ``make compare-views`` on the release 1.1 hand-off
-(``view_comparison_raw.txt``, hand-off run ``trial`` of commit 71ad71f).
-Functional and shift mode give the same figures for these groups.
+ports of the group, in ps, under the hand-off SDC, from ``make
+compare-views`` on the release 1.2 hand-off (``view_comparison_raw.txt``,
+run SO5). Functional and shift mode give the same figures for these
+groups. The release 1.1 views were optimistic before correction by up to
+236.6 ps (lane hold at slow).
 
 =========  ==============================  =====  ======  =======  ======
 Level      Port group                      Check  Slow    Typical  Fast
 =========  ==============================  =====  ======  =======  ======
-hpb_top    lane (``ev0_*``, ``ev1_*``)     setup  215.2   146.4    106.9
-hpb_top    lane                            hold   236.6   134.1    79.3
-hpb_top    readout (``ro_*``)              setup  165.0   103.9    71.1
-hpb_top    readout                         hold   94.6    54.0     28.9
-hpb_part   queue (``q_*``)                 setup  100.3   37.4     33.7
-hpb_part   queue                           hold   166.5   82.3     41.3
-hpb_part   drain (``dr_*``)                setup  105.0   85.3     68.0
-hpb_part   drain                           hold   179.2   90.8     48.0
+hpb_top    lane (``ev0_*``, ``ev1_*``)     setup  321.3   219.9    154.2
+hpb_top    lane                            hold   319.2   171.3    101.3
+hpb_top    readout (``ro_*``)              setup  171.5   107.0    71.6
+hpb_top    readout                         hold   95.1    53.6     28.4
+hpb_part   queue (``q_*``)                 setup  112.8   79.9     61.7
+hpb_part   queue                           hold   232.3   134.0    79.8
+hpb_part   drain (``dr_*``)                setup  170.5   114.1    81.5
+hpb_part   drain                           hold   218.2   126.0    75.8
 =========  ==============================  =====  ======  =======  ======
 
 Every port is therefore corrected by a measured amount, the block's
@@ -197,7 +200,7 @@ driving cell nor at a set input transition. It is then pessimistic by
 that difference at the other, up to 107 ps at the top's ``scan_in[1]``
 and 4 ps at the partition. The corrections, tables and raises are listed
 in ``LEVEL_liberty_corrections.txt``. The release 1.1 views predate the
-tables and carry scalar input values corrected at the hand-off SDC alone.
+tables and carried scalar input values corrected at the hand-off SDC alone.
 
 ``make compare-views`` times each view as one cell and compares it with
 the level timed flat, at slow, typical and fast in both modes and at two
@@ -219,20 +222,18 @@ The table below gives the largest optimism at any port, view less flat
 slack in ps, at the worst corner and mode. The release 1.1 views pass at
 the hand-off condition and fail at the doubled one, at their inputs'
 setup, because their scalar values ignore the slower transition. The
-views that the current scripts write from the same release 1.1 netlists,
-parasitics and hand-off SDC pass at both. They were written into a
-separate folder for this comparison and were not delivered. The reset
-inputs' hold is not timed, because the SDC cuts it.
+release 1.2 views pass at both (run SO5). The reset inputs' hold is not
+timed, because the SDC cuts it.
 
-=========  =========  ===========================  ============================
-Level      Condition  Release 1.1 views            Current scripts, 1.1 build
-=========  =========  ===========================  ============================
+=========  =========  ===========================  ===========================
+Level      Condition  Release 1.1 views            Release 1.2 views
+=========  =========  ===========================  ===========================
 hpb_part   hand-off   0.0                          0.0
-hpb_part   doubled    45.0 (``q_data[14]`` setup)  1.2 (``dr_data[30]`` setup)
+hpb_part   doubled    45.0 (``q_data[14]`` setup)  1.0 (drain output setup)
 hpb_top    hand-off   0.0                          0.0
-hpb_top    doubled    202.0 (``scan_in[1]``        2.7 (``scan_in[1]`` setup)
+hpb_top    doubled    202.0 (``scan_in[1]``        1.0 (scan input setup)
                       setup), 23.3 at the lanes
-=========  =========  ===========================  ============================
+=========  =========  ===========================  ===========================
 
 Earlier comparisons showed the top's shift view 1.9 ns optimistic at the
 scan outputs. Of that, 1.715 ns came from the flat reference, which read
