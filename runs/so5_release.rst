@@ -1,0 +1,174 @@
+.. ------------------------------------------------------------------
+.. so5_release.rst
+.. Release 1.2: clock power recovery, run SO5
+.. ------------------------------------------------------------------
+
+Release 1.2: clock power recovery, run SO5
+==========================================
+
+Release 1.1 spent 59.4 mW of the block's 149.45 mW in its clock networks,
+in trees built of ``sg13g2_buf_16`` and in queue entry registers clocked
+in every cycle (``runs/power_r11.rst``). Release 1.2 gates the entry
+registers that the workload rarely loads, rebuilds both levels' trees from
+a plan, repairs antennas with a margin after every route, and writes the
+hand-off views again from the new layout. Run SO5 is ``make signoff``
+from a clean checkout of the release commit.
+
+Run SO5
+-------
+
+Run SO5 is ``make signoff SIGNOFF_CORES=8 SIGNOFF_RUN=SO5`` on a new clone
+at commit 43c5866, ``build/`` linked to an empty folder under /var/cache,
+with an empty HOME and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``PYTHON_EXE`` set. It started at 01:40 UTC and had not ended when this
+record was written. The figures below come from the same stage inputs
+built and signed off step by step in the working build: runs S12
+(``hpb_part``) and S13 (``hpb_top``), both with ``signoff run
+--record``, and W12, the steps of ``make signoff`` after the top's
+sign-off. The flow repeats exactly at its pinned thread counts, which the
+release run is to confirm.
+
+The sign-off runs of the working build ended as follows::
+
+    SIGNOFF PASS hpb_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hpb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The ``record`` check is not applicable in a recording run; ``runs/signoff.csv``
+holds the figures that the release run compares. In W12 every own check
+passed but two, which ``signoff/pending`` lists: the register clock
+spread (0.517 ns) and the antenna margin (11 partition and 15 top nets
+above 90% of a required ratio). ``make power-breakdown`` first stopped on
+a clock net with a driver and no load, which has no parasitics; the
+script now lists such a net, and the step passed.
+
+Causes and fixes
+----------------
+
+Clock trees. The builder places its H-tree branch points where the
+geometry puts them, and in the partition that is over the banks in the
+middle of the die. The legalizer then moved 38 tree buffers more than
+20 um, the trunk's up to 265 um, which doubled the register spread from
+0.38 to 0.74 ns at the tree stage. Each tree cell that lands on a macro is
+now moved to the macro's side nearest its nets before legalizing. Every
+tree buffer is then sized to the smallest of ``buf_4``, ``buf_8`` and
+``buf_16`` whose slew at its loads stays within 0.25 ns at slow (0.15 ns
+on partition trunk nets, 0.06 ns at the top), and the branches are
+balanced to the median register arrival. The builder's dummy loads, 102
+cells and 0.54 mW a partition in release 1.1, are left out. At the top,
+a trunk bound of 0.12 ns put the top's registers up to 5.04 ns after the
+pin, because the builder balances them to the partitions' internal
+latency, which rose from 1.22 to 2.31 ns with the smaller buffers; at
+0.06 ns they lie between 3.99 and 4.49 ns.
+
+Gating. The top's 16 queue entries and each partition's 4 intake FIFO and
+4 drain buffer entries each got a clock gate, enabled in exactly the
+writing cycle, so their registers lose their hold multiplexers. The top's
+gates are balanced to the other registers by buffers ahead of the gate,
+which also give the gate's enable more time. In the flow's own mode the
+test inputs are free for hold repair, and their setup paths into the
+gates' test enables read -1.08 ns, a gate ahead of the registers' clock;
+both are constants in every sign-off mode, so the flow SDC no longer
+repairs their setup.
+
+Capacitance. The repair rounds read extracted parasitics, on which
+``repair_design`` repairs nothing (EST-0027), and left two data nets at
+315 and 332 fF against 300 fF in sign-off. A last partition stage makes
+drive 2 of every drive-1 cell that drives more than 270 fF at slow (four
+cells).
+
+Register clock spread. The partition's spread is 0.29 ns at the tree
+stage and 0.517 ns on the routed layout, against the target of under
+0.5 ns. Routing and the repair rounds leave the view table's gated
+registers about 0.3 ns before the median. A stage that delayed the early
+branches on the routed partition, followed by a repair round, left two
+new clock nets open and 15 drivers over their capacitance limit, and was
+withdrawn. The figure stays open in ``signoff/pending``.
+
+Antenna margin. The flow repairs with a 10% ratio margin after every
+route, but ``repair_antennas`` placed no diode on 11 partition nets and
+15 top nets that sit between 90% and 99.4% of a required cumulative-area
+ratio. Every antenna rule passes. The own check now covers every net, and
+the figure stays open in ``signoff/pending``.
+
+Views. ``write_timing_model`` gives each input one setup and hold value,
+right at one transition only. At twice the measured input transition the
+release 1.1 views were up to 45 ps optimistic at the partition inputs and
+202 ps at ``scan_in[1]``. Each input's setup and hold is now a table over
+15 input transitions, corrected at each point.
+
+Before and after
+----------------
+
+Every target of release 1.1 and of release 1.2 is given in the table
+below, release 1.1 from run SO4 and release 1.2 from runs S12, S13 and W12. Power is at
+``test=workload``, typical, and timing at slow (setup) and fast (hold).
+
+=========================================  ======================  ======================
+Figure                                     Release 1.1             Release 1.2
+=========================================  ======================  ======================
+Block power (``hpb_top`` ``power_mw``)     149.45 mW               111.63 mW
+``hpb_part`` ``clock_power_mw``            9.42 mW                 4.31 mW
+``hpb_top`` ``clock_power_mw``             21.77 mW                11.11 mW
+Partition register clock spread            0.825 ns                0.517 ns (open)
+Partition setup, hold                      +0.083, +0.061 ns       +0.050, +0.065 ns
+Top setup, hold                            +0.224, +0.056 ns       +0.077, +0.052 ns
+Flat setup, hold                           +0.083, +0.060 ns       +0.050, +0.052 ns
+``clk_core`` insertion, flat               1.839 to 3.150 ns       3.111 to 4.494 ns
+Bank clock lead over capture               0.033 ns or more        0.145 ns or more
+Register clock pin slew, typical           0.074 ns                0.108 ns
+Hold buffers, partition and top            1.00%, 1.01%            1.94%, 1.69%
+IR drop summed, VDD and VSS                0.293%, 0.304%          0.249%, 0.274%
+Throughput, events per cycle               1.9393                  1.9393
+Coverage, partition lines and branches     100%, 97.98%            100%, 97.90%
+Coverage, top lines and branches           99.40%, 95.74%          99.40%, 95.67%
+Mutants, partition all and control         93.3%, 85%              93.3%, 85%
+Mutants, top all and control               93.3%, 75%              93.3%, 75%
+Cells after synthesis, partition and top   15,383, 24,064          14,604, 22,140
+Cell area, partition and top               286,124, 501,487 um2    271,253, 473,818 um2
+Nets above 90% of an antenna ratio         17 and 4 (not checked   11 and 15 (open)
+                                           then on every net)
+Approved cells, DRC, LVS, antenna rules,   pass                    pass
+TopMetal2 spacing, scan, four-state reset
+Hand-off views, most optimistic port       0.05 ps (hand-off       1.0 ps (hand-off and
+                                           condition only)         doubled conditions)
+=========================================  ======================  ======================
+
+The power groups of each level are given in the table below in mW. The
+top's own groups leave out its four partitions, and the block adds them.
+
+======================  =========  =========  =========  =========  =========  =========
+Group                   Partition  Partition  Top, own   Top, own   Block      Block
+                        1.1        1.2        1.1        1.2        1.1        1.2
+======================  =========  =========  =========  =========  =========  =========
+Clock network           9.417      4.314      21.767     11.114     59.435     28.369
+Sequential              8.819      7.682      22.107     20.466     57.384     51.193
+Combinational           3.683      3.557      6.501      6.442      21.232     20.669
+SRAMs                   0.386      0.386      9.854      9.853      11.397     11.396
+Total                   22.305     15.938     60.229     47.875     149.448    111.626
+======================  =========  =========  =========  =========  =========  =========
+
+The clock group's cells and loads are given in the table below, from
+``make power-breakdown``.
+
+======================================  ==============  ==============  ==============  ==============
+Component                               Partition 1.1   Partition 1.2   Top 1.1         Top 1.2
+======================================  ==============  ==============  ==============  ==============
+Tree buffers                            374 buf_16      279 buf_4,      789 buf_16      508 buf_4,
+                                                        54 buf_8,                       155 buf_8,
+                                                        49 buf_16                       124 buf_16
+Dummy loads                             102             0               0               0
+Delay buffers                           2               5               13              103
+Clock gates                             7               15              1               17
+Tree buffers' own power                 5.659 mW        2.014 mW        13.425 mW       4.767 mW
+Clock net switching, pins               1.924 mW        0.967 mW        4.613 mW        2.728 mW
+Clock net switching, wires              1.241 mW        1.274 mW        3.505 mW        2.996 mW
+======================================  ==============  ==============  ==============  ==============
+
+
+Not checked
+-----------
+
+The scan shift simulation checks every chain on the final netlists, but
+no ATPG was run. Power is the sign-off's activity-based figure at one
+workload and the typical corner; leakage at slow, glitch power and the
+clock gates' enable activity at other workloads were not measured.

@@ -10,129 +10,170 @@ with 20 SRAM macros, from the yield-approved subset of the standard cells.
 
 <img src="runs/hpb_top_clock.png" width="300" alt="Routed hpb_top: spine cell density and clock trees">
 
-The routed top (2,097.36 x 3,073.50 um) with the cell density of its
-spine in grey, the `clk_core` tree in red and the `clk_rd` tree in blue
-(the trunk wide, leaf nets faint, buffers as dots), and the four
-partitions and four table SRAMs. It is drawn by `make picture-top` from
-the top of run S7, whose layout equals that of runs SO3 and SO4; the routed
-partition is in `runs/hpb_part_routed.png`.
+The routed top (2,097.36 x 3,073.50 um) of release 1.2 with the cell
+density of its spine in grey, the `clk_core` tree in red and the `clk_rd`
+tree in blue (the trunk wide, leaf nets faint, buffers as dots), and the
+four partitions and four table SRAMs. It is drawn by `make picture-top`
+from the top of run S13; the routed partition of run S12 is in
+`runs/hpb_part_routed.png`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit a2471c9. `make signoff` from a clean checkout of that
-commit, with `build/` an empty folder and an empty HOME, built the
-release 1.0 databases of both levels, repaired the partition for
-antennas, and gave SIGNOFF PASS with `signoff run --release` at
-`hpb_part`, at the repair's configuration `hpb_part_eco` and at
-`hpb_top`, with every own check, the hand-off and the view comparison
-passing, in one run of 125 min 27 s (run SO4, `runs/so4_release.rst`).
-Later commits change only documents and run records. Nothing is open in
-`signoff/pending`.
+Release 1.2 is commit 43c5866 for its design, flow and sign-off
+configurations; later commits change only the power breakdown script,
+documents and run records. `make signoff` from a clean checkout of that
+commit, with `build/` an empty folder and an empty HOME, was started as
+run SO5 and had not ended when this README was written. The figures
+below come from the same stage inputs built and signed off in the working
+build (runs S12, S13 and W12, `runs/so5_release.rst`). Release 1.1 is
+commit a2471c9 and builds from that commit; release 1.0 is commit
+646ddf8.
 
-Changes from release 1.0 (commit 646ddf8, run SO3), whose databases
-`make` still builds first:
+Release 1.2 recovers clock power. In release 1.1 the clock networks took
+59.4 mW of the block's 149.45 mW at the workload, in trees built almost
+wholly of `sg13g2_buf_16` and in queue entry registers clocked in every
+cycle (`runs/power_r11.rst`). Function, outline, pin placement and ports
+are unchanged. The changes from release 1.1 are these.
 
-- Four partition nets, whose gates saw a long Metal2 or Metal3 wire
-  before their driver was joined, are routed again by a metal-only stage
-  on the release database (`make antenna-part`): a Metal4 jumper next to
-  three bank pins, and a Metal5 run to a `nand3` input. Cells, fill,
-  netlist, pins, outline, clock tree and LEF are unchanged, which the
-  repair's own sign-off configuration checks (`[frozen]`). The top is
-  streamed again with the repaired partition merged and signed off in
-  full on it. The finding came from a stricter copy of the kit's antenna
-  deck that is not part of the project (integration notes, section 7.1).
-- The kit's KLayout antenna deck runs as installed in every sign-off run
-  (`[decks] own`), on the final GDS of each level.
-- The hand-off Liberty views are written per mode and corner and
-  corrected port by port, so that no view is more than 5 ps optimistic
-  against flat timing at any port group, corner and mode; `make
-  compare-views` fails otherwise and runs in `make signoff`. The 1.0
-  views were up to 0.215 ns optimistic at the inputs (integration notes,
-  section 3.1).
-- The excerpts under `runs/excerpts/` give the worst setup and hold path
-  of each level and of flat timing, checked against the run's figures.
+- Clock gates in the RTL, through `hpb_clock_gate`: one for each of the
+  top's 16 queue entries (four queues of `QUEUE_DEPTH` 4, 800 registers),
+  enabled in exactly the cycle that writes the entry, and one for each of
+  a partition's four intake FIFO entries and four drain buffer entries,
+  loaded in 10.9% and 1.1% of the workload's cycles. The entry registers
+  lose their hold multiplexers. A frame end or TOF scale entry opens one
+  gate in each of the four queues together. The RTL freeze is declared
+  again at commit a9ea373, the last change to `rtl/`.
+- Clock trees from a plan at both levels (specification, section 4.2):
+  clusters of 8, every tree buffer sized to its load, trunk nets sized to
+  their wire, branches balanced to the median register arrival, tree
+  cells kept off the macros, no dummy loads. At the top the queue entry
+  gates are balanced to their neighbours, and each partition's pin is
+  delayed until its registers meet the top's.
+- Antenna repair with a 10% ratio margin after every route at both
+  levels, and an own check over every net (`make antenna-margin`), with
+  the partition's pins counted at the top through its LEF. The release 1.1
+  repair stage on four named nets and its configuration `hpb_part_eco`
+  are retired from `make signoff`.
+- A last partition stage resizes drive-1 cells that the repair rounds
+  leave over 270 fF at the slow corner (`make cap-part`).
+- Hand-off Liberty views with setup and hold tables over the input
+  transition, corrected on the release 1.2 layout, and `make
+  compare-views` at a second condition, twice the load and twice the
+  input transition, where no correction was measured.
+- New own checks: the partition's register clock spread (`make
+  clock-spread`), clock pin slew at every corner (`make clock-slew`), the
+  power breakdown (`make power-breakdown`), the registers' load shares at
+  the workload (`make load-shares`) and the entry gate checks (`make
+  gating`), each with its test on a bad input.
 
 ## Status
 
-Figures in this section come from run SO4 on commit a2471c9;
-`runs/runs.csv` lists every run. A run of `make signoff` on the same
-commit in a clean checkout whose `build/` already held the release 1.0
-stages (built there from commit ad4aad9, whose stage inputs are the
-same) passed every step in 45 min 12 s (run SO4b) with the same repaired
-database.
+Figures in this section come from runs S12 (`hpb_part`) and S13
+(`hpb_top`), sign-off with `--record` on the working build of commit
+43c5866's stage inputs, and W12, the remaining steps of `make signoff` on
+the same build; `runs/runs.csv` lists every run. The before-and-after
+tables of every target and power group are in `runs/so5_release.rst`.
 
-RTL freeze: the RTL is frozen at commit 6baed0e (the last change to
-`rtl/`, `design.json` and `designs/`). The frozen outlines of both levels
-are in the specification, section 9.3, and in the locked limits as goals.
+RTL freeze: the RTL is frozen again at commit a9ea373, the clock gating
+of release 1.2 and the last change to `rtl/`. The frozen outlines of both
+levels are in the specification, section 9.3, and in the locked limits as
+goals; the partition's floorplan now keeps its outline whatever the cell
+count.
 
 Closed:
 
-- `hpb_part`, `hpb_part_eco` and `hpb_top`: SIGNOFF PASS from `signoff
-  run --release`, all checks in func and shift at the slow, typical and
-  fast corners, the outline goals and, at the top, `levels` on the
-  repaired partition.
-- Antennas, at each level: the flow's `check_antennas` after every
-  routing step, sign-off's `antenna` check, and the kit's antenna deck as
-  installed on the final GDS (sign-off `drc` item `own/antenna`), each
-  with nothing reported; the repaired nets keep 10% below every required
-  ratio (`make antenna-margin`).
-- Flat timing across both levels at slow and fast, in both modes. The
-  partition's views give the mean arrival at its port registers as their
-  clock tree path, and the top balances its registers to it
-  (`runs/t04_top_balance.rst`).
+- `hpb_part` and `hpb_top`: SIGNOFF PASS, all checks in func and shift at
+  the slow, typical and fast corners, the outline and power goals and, at
+  the top, `levels` on the partition's run (runs S12 and S13, which
+  record the figures and so cannot carry `--release`; run SO5 runs with
+  it).
+- Power at `test=workload`, typical: the block takes 111.63 mW (149.45 mW
+  in release 1.1), the partition's clock network 4.31 mW (9.42 mW) and the
+  top's own 11.11 mW (21.77 mW), each within its release 1.2 goal.
+- Antennas, at each level: nothing reported by the flow's
+  `check_antennas` after every routing step, by sign-off's `antenna`
+  check, or by the kit's antenna deck as installed on the final GDS, the
+  partition merged into the top (sign-off `drc` item `own/antenna`).
+- Flat timing across both levels at slow and fast in both modes, and
+  `clk_core` insertion within 5.1 ns at every sink.
 - Each bank's SRAM clock leads its earliest read-data capture register at
-  every corner (`runs/hpb_part_5_bank_clock.rst`).
-- Hand-off of both levels (`make handoff`), from the repaired partition,
-  with Liberty views never more than 5 ps optimistic (`make
-  compare-views`), antenna areas on the LEF pins, and a self-contained SDC
-  per mode; the integration notes.
-- The readout FIFO's reset phases: 1,604 resets across both clocks' periods
-  (`make reset-phase`, run in CI).
+  every corner.
+- Clock pin slew at every corner: at most 0.108 ns at a register clock pin
+  at typical (limit 150 ps), and every pin within its Liberty limit. The
+  SDCs set no clock transition limit.
+- Hand-off of both levels (`make handoff`) with Liberty views whose setup
+  and hold follow the input transition, never more than 5 ps optimistic
+  against flat timing at the hand-off condition and at twice the load and
+  input transition (`make compare-views`).
+- The locked testbench passes unchanged on the RTL and on the final
+  netlists of both levels; the directed entry gate bench and its
+  assertions pass (`make gating`).
 
-Still open, outside the sign-off:
+Still open:
 
-- `check_antennas` reads 17 other partition nets above 90% of a required
-  ratio (up to 198.8 against 200). They pass every antenna check that was
-  run, and were not repaired.
-- The partition's register clocks spread over 0.8 ns inside it. Its timing
-  is met, and the top balances to its port registers, which lie within
-  0.2 ns; a new partition tree was not built.
-- The top's sign-off reads the partition by the flow's views, which are
-  optimistic at the partition's ports by up to 0.19 ns in hold and
-  0.105 ns in setup at slow. Flat timing covers those paths and passes.
-- `scripts/flat_timing.tcl` reads each partition's parasitics twice. That
-  is right under the project's SDC, which times the design between the
-  reads, but counted the wires twice under the hand-off SDC; the view
-  comparison adds a timing update and checks the wire capacitance instead
-  of a change to the loader.
+- The partition's register clock spread is 0.517 ns at slow against the
+  release 1.2 target of under 0.5 ns (row `own:clock-spread` in
+  `signoff/pending`; 0.825 ns in release 1.1). The earliest registers are
+  the view table's behind their gates and the latest a leaf of the u path.
+  Three trees were built: the builder's alone, which spread 0.74 ns at the
+  tree stage once legalized; the plan with tree cells moved off the banks
+  to the nearer side, 0.39 ns at the tree stage; and the plan as
+  released, 0.29 ns at the tree stage and 0.517 ns routed. A stage that
+  delayed early branches on the routed partition left two new clock nets
+  open and was withdrawn.
+- `check_antennas` reads 11 partition nets (up to 198.71 against 200,
+  Metal4) and 15 top nets (up to 197.51 against 200, Metal3) above 90% of
+  a required ratio (row `own:antenna-margin`). The flow's repair with a
+  10% ratio margin after each route placed no diode on them. They pass
+  every antenna rule that was run, and every net that touches a partition
+  pin keeps 70% of its margin or more.
+- The partition's insertion rose with the smaller tree buffers: its
+  registers lie 2.31 ns behind its pin at slow (1.22 ns in release 1.1),
+  beyond the specification's planned 2.40 ns for the partition only at its
+  latest sink (2.76 ns with the derate). The block's insertion stays within
+  5.1 ns (3.11 to 4.49 ns), and the top's registers now sit about 4.2 ns
+  after the pin at slow, which the integration notes, section 2, give.
+- One `sg13g2_buf_16` delay buffer in each partition drives no load, left
+  on the bank pair 0 gate's former clock net by the bank clock stage.
+- The readout FIFO entries (1,040 bits, loaded in 0.57% of the workload's
+  cycles) and the dispatch slot store (648 bits, 14.6%) are not gated.
+  The power goals are met without them.
+- The top's sign-off reads the partition by the flow's views; flat timing
+  covers the paths across the partition ports and passes.
 
-The targets of the specification and of release 1.1 are given in the table
+The targets of the specification and of release 1.2 are given in the table
 below with the figures measured.
 
-| Target | Specification | Measured | Run |
+| Target | Specification or release 1.2 | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 8.47 ns, every corner and mode | setup +0.083 ns (slow), hold +0.061 ns (fast), sign-off of the repaired partition | SO4 |
-| Clock, top | 8.47 ns and 10.0 ns, every corner and mode | setup +0.224 ns (slow), hold +0.056 ns (fast), sign-off | SO4 |
-| Flat timing across both levels | met | setup +0.084 ns (slow), hold +0.060 ns (fast) | SO4, own check |
-| clk_core insertion delay, flat | 5.1 ns at slow | 1.839 to 3.150 ns over 10,882 sinks | SO4, own check |
-| Bank clock before its capture registers | every corner | lead 0.033 ns or more | SO4, own check |
-| Sustained throughput | 1.8 events per cycle | 1.9393 | bench test=workload, SO4 |
-| Line and branch coverage | 90% | partition 100% and 97.98%, top 99.40% and 95.74% | SO4 |
-| Mutants caught | 85% overall, 70% control | partition 93.3% and 85%, top 93.3% and 75% | SO4 |
-| Cells, all levels | about 77,000 | 80,276 logic cells over all levels (sign-off count) | SO4 |
-| Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um, goals pass | SO4 |
-| Partition utilization | 52% | 50.5% placed (floorplan check) | SO4 |
-| Instances outside the approved list | 0 | 0 at both levels, final netlists | SO4, own check |
-| Hold buffers | under 10% of cell area | 1.00% partition, 1.01% top | SO4, own check |
-| Static IR drop, both levels summed | 3% per rail | VDD 0.293%, VSS 0.304% | SO4, own check |
-| DRC, LVS | clean | 0 and clean at both levels, the repaired partition merged into the top | SO4 |
-| Antennas | the kit's rules | nothing reported by `check_antennas`, sign-off `antenna` or the kit's antenna deck, at both levels | SO4 |
-| Repaired nets, antenna margin | 10% below every required ratio | highest 24.7 against 200 (was 199.4) | SO4, own check |
-| Hand-off views against flat timing | never more than 5 ps optimistic | under 0.05 ps at every port group, corner and mode | SO4, `make compare-views` |
-| Power, test=workload, typical | reported | partition 22.30 mW, top 149.45 mW (SRAMs 99.07 mW) | SO4 |
-| TopMetal2 spacing | 5 um beside wide lines | clean at both levels | SO4, own check |
-| Scan chains | 2 a partition, 3 + 1 top | 838 + 838; 1,381, 1,381, 1,380, 96; all shift | SO4, own check |
-| Four-state reset simulation | no control output unknown | 0 unknown samples | SO4, own check |
+| Power, block (`hpb_top` `power_mw`), test=workload, typical | at most 128 mW | 111.63 mW (1.1: 149.45 mW); 4 partitions 63.75 mW and the top's own 47.88 mW, of which its 4 table SRAMs 9.85 mW | S12, S13 |
+| Clock network, partition (`clock_power_mw`) | at most 6.0 mW | 4.31 mW (9.42 mW) | S12, S13 |
+| Clock network, top's own logic (`clock_power_mw`) | at most 12.0 mW | 11.11 mW (21.77 mW) | S12, S13 |
+| Partition register clock spread, slow | under 0.5 ns | 0.517 ns (0.825 ns), listed as open | W12, own check |
+| Clock tree buffers | sized to their load | partition 279 buf_4, 54 buf_8, 49 buf_16 (1.1: 374 buf_16 and 102 dummy loads); top 508, 155, 124 (789 buf_16) | W12, `make power-breakdown` |
+| Clock pin slew | 150 ps at typical, Liberty limit at every corner | 0.105 ns partition, 0.108 ns top at typical; every pin within its limit | W12, own check |
+| Clock, partition | 8.47 ns, every corner and mode | setup +0.050 ns (slow), hold +0.065 ns (fast), sign-off | S12, S13 |
+| Clock, top | 8.47 ns and 10.0 ns, every corner and mode | setup +0.077 ns (slow), hold +0.052 ns (fast), sign-off | S12, S13 |
+| Flat timing across both levels | met | setup +0.050 ns (slow), hold +0.052 ns (fast) | W12, own check |
+| clk_core insertion delay, flat | 5.1 ns at slow | 3.111 to 4.494 ns over 10,886 sinks | W12, own check |
+| Bank clock before its capture registers | every corner | lead 0.145 ns or more | W12, own check |
+| Sustained throughput | 1.8 events per cycle | 1.9393 | bench test=workload, S13 |
+| Line and branch coverage | 90% | partition 100% and 97.90%, top 99.40% and 95.67% | S12, S13 |
+| Mutants caught | 85% overall, 70% control | partition 93.3% and 85%, top 93.3% and 75% | S12, S13 |
+| Cells, buffers and ties aside | about 77,000 | 75,766 over all levels (top 20,114, partition 13,913) | S12, S13 |
+| Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um, goals pass | S12, S13 |
+| Partition utilization | 52% | 49.4% of the area left by the banks (floorplan check) | S12, S13 |
+| Instances outside the approved list | 0 | 0 at both levels, final netlists | W12, own check |
+| Hold buffers | under 10% of cell area | 1.94% partition, 1.69% top | W12, own check |
+| Static IR drop, both levels summed | 3% per rail | VDD 0.249%, VSS 0.274% | W12, own check |
+| DRC, LVS | clean | 0 and clean at both levels, the partition merged into the top | S12, S13 |
+| Antennas | the kit's rules | nothing reported by `check_antennas`, sign-off `antenna` or the kit's antenna deck, at both levels | S12, S13 |
+| Antenna margin | 10% below every required ratio, every net | 11 partition and 15 top nets above 90%, listed as open | W12, own check |
+| Hand-off views against flat timing | never more than 5 ps optimistic, at two conditions | at most 1.0 ps at twice the load and input transition, 0.0 ps at the hand-off condition | W12, `make compare-views` |
+| TopMetal2 spacing | 5 um beside wide lines | clean at both levels | W12, own check |
+| Scan chains | 2 a partition, 3 + 1 top | 838 + 838; 1,382, 1,382, 1,382, 96; all shift | W12, own check |
+| Four-state reset simulation | no control output unknown | 0 unknown samples | W12, own check |
+| Entry clock gates | enabled exactly in the writing cycle | 48 gated entries checked in 2 directed runs, 0 errors | W12, `make gating` |
 
 ## Building and testing
 
@@ -146,56 +187,59 @@ The test command, which CI runs, is
     make test
 
 It runs the reference model's unit tests, `signoff run --only
-lock,design,bench,mutants,coverage` at both levels, the flow of both
-levels through placement with the floorplan and scan checks, the
-approved-cell count and its check on a bad netlist, `signoff run --early`
-at both levels, the four-state reset simulation, the reset-phase
-testbench of the readout FIFO and the scan shift simulation, each own
-check with its test on a bad input. A clean checkout with an empty HOME
-ran it in 8 min 23 s (run C7, commit 4c9eef9).
+lock,design,bench,mutants,coverage` at both levels (the directed entry
+gate bench among the top's benches), the flow of both levels through
+placement with the floorplan and scan checks, the approved-cell count and
+its check on a bad netlist, `signoff run --early` at both levels, the
+four-state reset simulation, the reset-phase testbench of the readout
+FIFO, the entry gate checks and the scan shift simulation, each own check
+with its test on a bad input. A clean checkout with an empty HOME ran it
+in 10 min 37 s (run C8, commit 5bad7ab).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
-buffers, clock tree, repair, global route with antenna repair, detailed
-route, two repair rounds on the extracted layout, bank output buffers,
-bank clocks ahead of capture with a third repair round, fill, GDS; then
-the partition's views from its final database; then the top with its own
-stages and three repair rounds). It runs `signoff run --release` on the
-release partition (`hpb_part`), repairs the partition for antennas
-(`make antenna-part`, into `build/hpb_part_eco/`), streams and signs off
-the repair (`hpb_part_eco`), writes its views, streams the top with it
-merged (`build/hpb_top_eco/`) and signs off the top (`hpb_top`). Then
-come the own checks (flat timing, insertion delay, hold share,
-floorplan, bank clocks, antenna margin of the repaired nets, IR sum,
-TopMetal2 spacing, scan shift on the final netlists, four-state reset
-simulation, approved-cell count), the hand-off (`make handoff`, into
-`build/handoff/`), the comparison of the Liberty views with flat timing
-(`make compare-views`) and the excerpts (`make excerpts`, into
-`runs/excerpts/`). Each flow stage reruns only when its inputs' content
-changes. From a clean checkout it took 125 min 27 s (run SO4); it runs
-outside CI. The sign-off runs' main figures are kept in
-`runs/signoff.csv`, which `signoff run --record` writes and the `record`
-check compares.
+buffers, clock tree from the plan, repair, global route with antenna
+repair, detailed route, two repair rounds on the extracted layout, bank
+output buffers, bank clocks ahead of capture with a third repair round,
+the capacitance stage, fill, GDS; then the partition's views from its
+final database; then the top with its own stages and three repair
+rounds). Every detailed route is followed by antenna repair with a 10%
+ratio margin. It runs `signoff run --release` at both levels, then the
+own checks (flat timing, insertion delay, hold share, floorplan, bank
+clocks, register clock spread, clock pin slew, antenna margin over every
+net, IR sum, TopMetal2 spacing, scan shift on the final netlists,
+four-state reset simulation, entry gate checks, approved-cell count),
+the power breakdown and load shares (`build/own_checks/power/`), the
+hand-off (`make handoff`, into `build/handoff/`), the comparison of the
+Liberty views with flat timing at two conditions (`make compare-views`)
+and the excerpts (`make excerpts`, into `runs/excerpts/`). A step that
+fails but has a row `own:STEP` in `signoff/pending` is reported as open,
+and the target then ends with `make signoff: open`. Each flow stage
+reruns only when its inputs' content changes. From a clean checkout it
+took 125 min 27 s for release 1.1 (run SO4); it runs outside CI. The sign-off runs' main
+figures are kept in `runs/signoff.csv`, which `signoff run --record`
+writes and the `record` check compares.
 
 Other targets: `make place-part`, `make place-top`, `make pictures`
 (`PART_DB`, `TOP_DB`, `PICTURE_LAYERS`), `make picture-top` (`TOP_DEF`),
 `make cases` (regenerates the directed case files from the model),
 `make own-checks`, `make test-own-checks` (each own check on a bad
-input, `test-antenna-margin` and `test-compare-views` among them),
-`make test-handoff`, `make test-picture-top`, `make excerpts` (rewrites
-`runs/excerpts/` from the sign-off runs and the last `make flat-timing`),
-`make test-excerpts`.
+input), `make power-breakdown`, `make load-shares` (and
+`load-shares-r11` for the release 1.1 record, given its saved runs),
+`make gating`, `make test-gating`, `make test-handoff`, `make
+test-picture-top`, `make excerpts`, `make test-excerpts`.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | The self-checking top-level testbench and the readout FIFO's reset-phase testbench |
+| `tb/` | The self-checking top-level testbench, the readout FIFO's reset-phase testbench, the directed entry gate bench and its gate checks |
 | `model/` | Reference model and its unit tests, case generator |
 | `tests/cases/` | Test inputs written by the project |
+| `tests/power/`, `tests/gating/` | Load-share monitor and its generator, entry gate runs and their broken copies |
 | `doc/` | Specification, interface definition, design review, integration notes |
 | `flow/` | ORFS configuration, constraints and the project's Tcl stages |
-| `scripts/` | Approved-cell list and count, own checks, hand-off, pictures |
+| `scripts/` | Approved-cell list and count, own checks, power breakdown, hand-off, pictures |
 | `signoff/` | Sign-off configurations and locked limits |
 | `runs/` | Run table, run records, report excerpts (`runs/excerpts/`: the worst setup and hold path of each level over every mode and corner, and of flat timing, from `make excerpts`), layout pictures, recorded sign-off figures |
