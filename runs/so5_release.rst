@@ -64,7 +64,10 @@ Gating. The top's 16 queue entries and each partition's 4 intake FIFO and
 4 drain buffer entries each got a clock gate, enabled in exactly the
 writing cycle, so their registers lose their hold multiplexers. The top's
 gates are balanced to the other registers by buffers ahead of the gate,
-which also give the gate's enable more time. In the flow's own mode the
+which also give the gate's enable more time. On the routed top, at slow
+with the extracted parasitics of the flow, the 800 queue entry registers
+arrive 3.99 to 4.49 ns after the pin (mean 4.34 ns) and the other 3,346
+``clk_core`` registers 4.10 to 4.46 ns (mean 4.27 ns). In the flow's own mode the
 test inputs are free for hold repair, and their setup paths into the
 gates' test enables read -1.08 ns, a gate ahead of the registers' clock;
 both are constants in every sign-off mode, so the flow SDC no longer
