@@ -347,8 +347,8 @@ each required ratio                    (partition pins through
 
 The margin check finds 11 partition nets (up to 198.71 against 200, on
 Metal4) and 15 top nets (up to 197.51 against 200, on Metal3) above 90% of
-a required cumulative ratio, on which the flow's repair placed no diode,
-since it applies its ratio margin to the partial ratios only.
+a required cumulative ratio, on which the flow's repair with its 10%
+ratio margin placed no diode.
 They pass every rule above. Every net that touches a partition pin at the
 top keeps a margin of 70% or more (the worst is ``u_queue2.q_valid``,
 58.97 against 200), so the nets above 90% lie inside each level. Release 1.1 repaired four named

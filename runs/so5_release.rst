@@ -90,8 +90,9 @@ withdrawn. The figure stays open in ``signoff/pending``.
 Antenna margin. The flow repairs with a 10% ratio margin after every
 route, but ``repair_antennas`` placed no diode on 11 partition nets and
 15 top nets that sit between 90% and 99.4% of a required cumulative-area
-ratio: it applies its margin to the partial ratios only. A diode stage
-driven by the margin check would close them and was not built. Every antenna rule passes. The own check now covers every net, and
+ratio. The option was introduced for the partial ratios, which fits what
+was seen, but this was not traced in the tool. A diode stage driven by
+the margin check was not built. Every antenna rule passes. The own check now covers every net, and
 the figure stays open in ``signoff/pending``.
 
 Views. ``write_timing_model`` gives each input one setup and hold value,

@@ -124,9 +124,10 @@ Still open:
 - `check_antennas` reads 11 partition nets (up to 198.71 against 200,
   Metal4) and 15 top nets (up to 197.51 against 200, Metal3) above 90% of
   a required ratio (row `own:antenna-margin`). Each is a cumulative-area
-  ratio, to which `repair_antennas` applies no ratio margin (it applies it
-  to the partial ratios), so the flow's repair after each route placed no
-  diode on them. A diode stage driven by the margin check was not built. They pass
+  ratio, and `repair_antennas` with a 10% ratio margin after each route
+  placed no diode on them; the option was introduced for the partial
+  ratios, which fits, but this was not traced in the tool. A diode stage
+  driven by the margin check was not built. They pass
   every antenna rule that was run, and every net that touches a partition
   pin keeps 70% of its margin or more.
 - The partition's insertion rose with the smaller tree buffers: its
