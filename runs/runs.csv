@@ -82,3 +82,4 @@ S12,hpb_part,sign-off (record),40f630c,0.0496,,0.0649,0,0,271253,"signoff run --
 S13,hpb_top,sign-off (record),43c5866,0.0770,,0.0524,0,0,473820,"signoff run --record on the working build: SIGNOFF PASS, 30 checks, levels on S12; block 111.63 mW (149.45), top clock 11.11 mW (21.77); runs/signoff.csv rewritten"
 C8,both,test (CI),5bad7ab,,,,,,,"clean-checkout CI run, empty HOME, 10 min 37 s: every step passed (rc 0), the entry gate checks among them"
 W12,both,own checks and hand-off,43c5866,0.050,,0.052,,,,"the make signoff steps after signoff-top, one by one on the working build of S12 and S13: every step passed but clock-spread (0.517 ns, listed), antenna-margin (11 and 15 nets above 90%, listed) and power-breakdown (a clock net with no load had no parasitics, fixed in e320e1f, then passed); flat setup +0.050 ns, hold +0.052 ns; insertion 3.111 to 4.494 ns; make handoff 1,767 s; make compare-views 363 s, PASS at both conditions, at most 1 ps optimistic"
+C9,both,test (CI),e347f76,,,,,,,"clean-checkout CI run, empty HOME, 10 min 29 s: every step passed (rc 0)"
