@@ -17,29 +17,53 @@ from a clean checkout of the release commit.
 Run SO5
 -------
 
-Run SO5 is ``make signoff SIGNOFF_CORES=8 SIGNOFF_RUN=SO5`` on a new clone
-at commit 43c5866, ``build/`` linked to an empty folder under /var/cache,
-with an empty HOME and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
-``PYTHON_EXE`` set. It started at 01:40 UTC and had not ended when this
-record was written. The figures below come from the same stage inputs
-built and signed off step by step in the working build: runs S12
-(``hpb_part``) and S13 (``hpb_top``), both with ``signoff run
---record``, and W12, the steps of ``make signoff`` after the top's
-sign-off. The flow repeats exactly at its pinned thread counts, which the
-release run is to confirm.
+The repository was cloned into a new folder at commit 43c5866, ``build/``
+linked to an empty folder under /var/cache, and ``make signoff
+SIGNOFF_CORES=8 SIGNOFF_RUN=SO5`` run in one piece with an empty HOME and
+only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set. It took
+153 min 30 s and ended with ``make signoff: failed: power-breakdown``.
+The machine also ran the working build's own checks and a CI run for part
+of that time. The wall time of each step is given in the table below, from
+the lines that ``make signoff`` prints.
 
-The sign-off runs of the working build ended as follows::
+=================================  ==========  ==========
+Step                               SO4 (s)     SO5 (s)
+=================================  ==========  ==========
+Partition, to GDS                  3,560       3,372
+Sign-off, ``hpb_part``             259         267
+Partition views                    38          19
+Top, stages to GDS                 1,719       2,138
+Top views                          52          34
+Sign-off, ``hpb_top``              703         712
+Own checks, power and load shares  266         558
+Hand-off                           357         1,755
+View comparison                    191         354
+=================================  ==========  ==========
 
-    SIGNOFF PASS hpb_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS hpb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+Release 1.1's row for the partition includes its antenna repair and the
+repaired partition's sign-off, which release 1.2 no longer has. The
+hand-off now sweeps every input over 15 transitions, which takes most of
+its time.
 
-The ``record`` check is not applicable in a recording run; ``runs/signoff.csv``
-holds the figures that the release run compares. In W12 every own check
-passed but two, which ``signoff/pending`` lists: the register clock
-spread (0.517 ns) and the antenna margin (11 partition and 15 top nets
-above 90% of a required ratio). ``make power-breakdown`` first stopped on
-a clock net with a driver and no load, which has no parasitics; the
-script now lists such a net, and the step passed.
+Both sign-off runs, with ``--release``, ended as follows::
+
+    SIGNOFF PASS hpb_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hpb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every figure agreed with ``runs/signoff.csv`` (the ``record`` check),
+which runs S12 and S13 had written on the working build. The final
+netlists and DEF files of both levels are byte for byte those of the
+working build, and so are the power tables, the view comparison and the
+excerpts under ``runs/excerpts/``.
+
+Three steps failed. ``clock-spread`` (0.517 ns against under 0.5 ns)
+and ``antenna-margin`` (11 partition and 15 top nets above 90% of a
+required ratio) are open in ``signoff/pending``, which ``make signoff``
+reports only where no other step fails. ``power-breakdown`` stopped on a
+partition clock net with a driver and no load, which has no parasitics.
+The script was fixed to list such a net (commit e320e1f), the checkout
+was brought to commit 4a4b491, and ``make power-breakdown`` then passed
+in it on the same sign-off runs. Nothing else was run again.
 
 Causes and fixes
 ----------------
@@ -105,7 +129,7 @@ Before and after
 ----------------
 
 Every target of release 1.1 and of release 1.2 is given in the table
-below, release 1.1 from run SO4 and release 1.2 from runs S12, S13 and W12. Power is at
+below, release 1.1 from run SO4 and release 1.2 from run SO5. Power is at
 ``test=workload``, typical, and timing at slow (setup) and fast (hold).
 
 =========================================  ======================  ======================

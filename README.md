@@ -22,12 +22,15 @@ from the top of run S13; the routed partition of run S12 is in
 Release 1.2 is commit 43c5866 for its design, flow and sign-off
 configurations; later commits change only the power breakdown script,
 documents and run records. `make signoff` from a clean checkout of that
-commit, with `build/` an empty folder and an empty HOME, was started as
-run SO5 and had not ended when this README was written. The figures
-below come from the same stage inputs built and signed off in the working
-build (runs S12, S13 and W12, `runs/so5_release.rst`). Release 1.1 is
-commit a2471c9 and builds from that commit; release 1.0 is commit
-646ddf8.
+commit, with `build/` an empty folder and an empty HOME, built both levels
+and gave SIGNOFF PASS with `signoff run --release` at `hpb_part` (30
+checks) and `hpb_top` (31), in one run of 153 min 30 s (run SO5,
+`runs/so5_release.rst`). Every own check, the hand-off and the view
+comparison passed, but three steps: the register clock spread and the
+antenna margin, which `signoff/pending` lists as open, and the power
+breakdown, whose script stopped on an unloaded clock net and, fixed in
+commit e320e1f, passed in the same checkout. Release 1.1 is commit
+a2471c9 and builds from that commit; release 1.0 is commit 646ddf8.
 
 Release 1.2 recovers clock power. In release 1.1 the clock networks took
 59.4 mW of the block's 149.45 mW at the workload, in trees built almost
@@ -68,11 +71,11 @@ are unchanged. The changes from release 1.1 are these.
 
 ## Status
 
-Figures in this section come from runs S12 (`hpb_part`) and S13
-(`hpb_top`), sign-off with `--record` on the working build of commit
-43c5866's stage inputs, and W12, the remaining steps of `make signoff` on
-the same build; `runs/runs.csv` lists every run. The before-and-after
-tables of every target and power group are in `runs/so5_release.rst`.
+Figures in this section come from run SO5 on commit 43c5866, whose
+sign-off figures, netlists and DEF files equal those of runs S12, S13 and
+W12 on the working build; `runs/runs.csv` lists every run. The
+before-and-after tables of every target and power group are in
+`runs/so5_release.rst`.
 
 RTL freeze: the RTL is frozen again at commit a9ea373, the clock gating
 of release 1.2 and the last change to `rtl/`. The frozen outlines of both
@@ -82,11 +85,10 @@ count.
 
 Closed:
 
-- `hpb_part` and `hpb_top`: SIGNOFF PASS, all checks in func and shift at
-  the slow, typical and fast corners, the outline and power goals and, at
-  the top, `levels` on the partition's run (runs S12 and S13, which
-  record the figures and so cannot carry `--release`; run SO5 runs with
-  it).
+- `hpb_part` and `hpb_top`: SIGNOFF PASS from `signoff run --release`,
+  all checks in func and shift at the slow, typical and fast corners, the
+  outline and power goals, the record and, at the top, `levels` on the
+  partition's run.
 - Power at `test=workload`, typical: the block takes 111.63 mW (149.45 mW
   in release 1.1), the partition's clock network 4.31 mW (9.42 mW) and the
   top's own 11.11 mW (21.77 mW), each within its release 1.2 goal.
@@ -149,34 +151,34 @@ below with the figures measured.
 
 | Target | Specification or release 1.2 | Measured | Run |
 |---|---|---|---|
-| Power, block (`hpb_top` `power_mw`), test=workload, typical | at most 128 mW | 111.63 mW (1.1: 149.45 mW); 4 partitions 63.75 mW and the top's own 47.88 mW, of which its 4 table SRAMs 9.85 mW | S12, S13 |
-| Clock network, partition (`clock_power_mw`) | at most 6.0 mW | 4.31 mW (9.42 mW) | S12, S13 |
-| Clock network, top's own logic (`clock_power_mw`) | at most 12.0 mW | 11.11 mW (21.77 mW) | S12, S13 |
-| Partition register clock spread, slow | under 0.5 ns | 0.517 ns (0.825 ns), listed as open | W12, own check |
-| Clock tree buffers | sized to their load | partition 279 buf_4, 54 buf_8, 49 buf_16 (1.1: 374 buf_16 and 102 dummy loads); top 508, 155, 124 (789 buf_16) | W12, `make power-breakdown` |
-| Clock pin slew | 150 ps at typical, Liberty limit at every corner | 0.105 ns partition, 0.108 ns top at typical; every pin within its limit | W12, own check |
-| Clock, partition | 8.47 ns, every corner and mode | setup +0.050 ns (slow), hold +0.065 ns (fast), sign-off | S12, S13 |
-| Clock, top | 8.47 ns and 10.0 ns, every corner and mode | setup +0.077 ns (slow), hold +0.052 ns (fast), sign-off | S12, S13 |
-| Flat timing across both levels | met | setup +0.050 ns (slow), hold +0.052 ns (fast) | W12, own check |
-| clk_core insertion delay, flat | 5.1 ns at slow | 3.111 to 4.494 ns over 10,886 sinks | W12, own check |
-| Bank clock before its capture registers | every corner | lead 0.145 ns or more | W12, own check |
-| Sustained throughput | 1.8 events per cycle | 1.9393 | bench test=workload, S13 |
-| Line and branch coverage | 90% | partition 100% and 97.90%, top 99.40% and 95.67% | S12, S13 |
-| Mutants caught | 85% overall, 70% control | partition 93.3% and 85%, top 93.3% and 75% | S12, S13 |
-| Cells, buffers and ties aside | about 77,000 | 75,766 over all levels (top 20,114, partition 13,913) | S12, S13 |
-| Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um, goals pass | S12, S13 |
-| Partition utilization | 52% | 49.4% of the area left by the banks (floorplan check) | S12, S13 |
-| Instances outside the approved list | 0 | 0 at both levels, final netlists | W12, own check |
-| Hold buffers | under 10% of cell area | 1.94% partition, 1.69% top | W12, own check |
-| Static IR drop, both levels summed | 3% per rail | VDD 0.249%, VSS 0.274% | W12, own check |
-| DRC, LVS | clean | 0 and clean at both levels, the partition merged into the top | S12, S13 |
-| Antennas | the kit's rules | nothing reported by `check_antennas`, sign-off `antenna` or the kit's antenna deck, at both levels | S12, S13 |
-| Antenna margin | 10% below every required ratio, every net | 11 partition and 15 top nets above 90%, listed as open | W12, own check |
-| Hand-off views against flat timing | never more than 5 ps optimistic, at two conditions | at most 1.0 ps at twice the load and input transition, 0.0 ps at the hand-off condition | W12, `make compare-views` |
-| TopMetal2 spacing | 5 um beside wide lines | clean at both levels | W12, own check |
-| Scan chains | 2 a partition, 3 + 1 top | 838 + 838; 1,382, 1,382, 1,382, 96; all shift | W12, own check |
-| Four-state reset simulation | no control output unknown | 0 unknown samples | W12, own check |
-| Entry clock gates | enabled exactly in the writing cycle | 48 gated entries checked in 2 directed runs, 0 errors | W12, `make gating` |
+| Power, block (`hpb_top` `power_mw`), test=workload, typical | at most 128 mW | 111.63 mW (1.1: 149.45 mW); 4 partitions 63.75 mW and the top's own 47.88 mW, of which its 4 table SRAMs 9.85 mW | SO5 |
+| Clock network, partition (`clock_power_mw`) | at most 6.0 mW | 4.31 mW (9.42 mW) | SO5 |
+| Clock network, top's own logic (`clock_power_mw`) | at most 12.0 mW | 11.11 mW (21.77 mW) | SO5 |
+| Partition register clock spread, slow | under 0.5 ns | 0.517 ns (0.825 ns), listed as open | SO5, own check |
+| Clock tree buffers | sized to their load | partition 279 buf_4, 54 buf_8, 49 buf_16 (1.1: 374 buf_16 and 102 dummy loads); top 508, 155, 124 (789 buf_16) | SO5, `make power-breakdown` |
+| Clock pin slew | 150 ps at typical, Liberty limit at every corner | 0.105 ns partition, 0.108 ns top at typical; every pin within its limit | SO5, own check |
+| Clock, partition | 8.47 ns, every corner and mode | setup +0.050 ns (slow), hold +0.065 ns (fast), sign-off | SO5 |
+| Clock, top | 8.47 ns and 10.0 ns, every corner and mode | setup +0.077 ns (slow), hold +0.052 ns (fast), sign-off | SO5 |
+| Flat timing across both levels | met | setup +0.050 ns (slow), hold +0.052 ns (fast) | SO5, own check |
+| clk_core insertion delay, flat | 5.1 ns at slow | 3.111 to 4.494 ns over 10,886 sinks | SO5, own check |
+| Bank clock before its capture registers | every corner | lead 0.145 ns or more | SO5, own check |
+| Sustained throughput | 1.8 events per cycle | 1.9393 | bench test=workload, SO5 |
+| Line and branch coverage | 90% | partition 100% and 97.90%, top 99.40% and 95.67% | SO5 |
+| Mutants caught | 85% overall, 70% control | partition 93.3% and 85%, top 93.3% and 75% | SO5 |
+| Cells, buffers and ties aside | about 77,000 | 75,766 over all levels (top 20,114, partition 13,913) | SO5 |
+| Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um, goals pass | SO5 |
+| Partition utilization | 52% | 49.4% of the area left by the banks (floorplan check) | SO5 |
+| Instances outside the approved list | 0 | 0 at both levels, final netlists | SO5, own check |
+| Hold buffers | under 10% of cell area | 1.94% partition, 1.69% top | SO5, own check |
+| Static IR drop, both levels summed | 3% per rail | VDD 0.249%, VSS 0.274% | SO5, own check |
+| DRC, LVS | clean | 0 and clean at both levels, the partition merged into the top | SO5 |
+| Antennas | the kit's rules | nothing reported by `check_antennas`, sign-off `antenna` or the kit's antenna deck, at both levels | SO5 |
+| Antenna margin | 10% below every required ratio, every net | 11 partition and 15 top nets above 90%, listed as open | SO5, own check |
+| Hand-off views against flat timing | never more than 5 ps optimistic, at two conditions | at most 1.0 ps at twice the load and input transition, 0.0 ps at the hand-off condition | SO5, `make compare-views` |
+| TopMetal2 spacing | 5 um beside wide lines | clean at both levels | SO5, own check |
+| Scan chains | 2 a partition, 3 + 1 top | 838 + 838; 1,382, 1,382, 1,382, 96; all shift | SO5, own check |
+| Four-state reset simulation | no control output unknown | 0 unknown samples | SO5, own check |
+| Entry clock gates | enabled exactly in the writing cycle | 48 gated entries checked in 2 directed runs, 0 errors | SO5, `make gating` |
 
 ## Building and testing
 
@@ -219,7 +221,7 @@ and the excerpts (`make excerpts`, into `runs/excerpts/`). A step that
 fails but has a row `own:STEP` in `signoff/pending` is reported as open,
 and the target then ends with `make signoff: open`. Each flow stage
 reruns only when its inputs' content changes. From a clean checkout it
-took 125 min 27 s for release 1.1 (run SO4); it runs outside CI. The sign-off runs' main
+took 153 min 30 s (run SO5); it runs outside CI. The sign-off runs' main
 figures are kept in `runs/signoff.csv`, which `signoff run --record`
 writes and the `record` check compares.
 
