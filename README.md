@@ -129,14 +129,14 @@ Still open:
   ratio, and `repair_antennas` with a 10% ratio margin after each route
   placed no diode on them; the option was introduced for the partial
   ratios, which fits, but this was not traced in the tool. A diode stage
-  driven by the margin check was not built. They pass
-  every antenna rule that was run, and every net that touches a partition
-  pin keeps 70% of its margin or more.
+  driven by the margin check was not built. They pass every antenna rule
+  that was run, and every net that touches a partition pin keeps 70% of
+  its margin or more.
 - The partition's insertion rose with the smaller tree buffers: its
   registers lie 2.31 ns behind its pin at slow (1.22 ns in release 1.1),
   beyond the specification's planned 2.40 ns for the partition only at its
   latest sink (2.76 ns with the derate). The block's insertion stays within
-  5.1 ns (3.11 to 4.49 ns), and the top's registers now sit about 4.2 ns
+  5.1 ns (3.11 to 4.49 ns), and the top's registers now sit 4.08 ns on average
   after the pin at slow, which the integration notes, section 2, give.
 - One `sg13g2_buf_16` delay buffer in each partition drives no load, left
   on the bank pair 0 gate's former clock net by the bank clock stage.
