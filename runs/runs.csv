@@ -84,3 +84,4 @@ C8,both,test (CI),5bad7ab,,,,,,,"clean-checkout CI run, empty HOME, 10 min 37 s:
 W12,both,own checks and hand-off,43c5866,0.050,,0.052,,,,"the make signoff steps after signoff-top, one by one on the working build of S12 and S13: every step passed but clock-spread (0.517 ns, listed), antenna-margin (11 and 15 nets above 90%, listed) and power-breakdown (a clock net with no load had no parasitics, fixed in e320e1f, then passed); flat setup +0.050 ns, hold +0.052 ns; insertion 3.111 to 4.494 ns; make handoff 1,767 s; make compare-views 363 s, PASS at both conditions, at most 1 ps optimistic"
 C9,both,test (CI),e347f76,,,,,,,"clean-checkout CI run, empty HOME, 10 min 29 s: every step passed (rc 0)"
 SO5,both,make signoff (release 1.2),43c5866,0.050,,0.052,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 8 sign-off cores, 153 min 30 s: signoff run --release SIGNOFF PASS at hpb_part (30 checks) and hpb_top (31), record agreeing; block 111.63 mW, partition clock 4.31 mW, top clock 11.11 mW; every own check, make handoff and make compare-views pass but clock-spread (0.517 ns) and antenna-margin (11 and 15 nets), open in signoff/pending, and power-breakdown, which stopped on an unloaded clock net and passed in the same clone after the script fix e320e1f (checkout at 4a4b491); netlists and DEF equal to S12, S13"
+C10,both,test (CI),89827b8,,,,,,,"clean-checkout CI run, empty HOME, 10 min 20 s: every step passed (rc 0)"

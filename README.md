@@ -199,7 +199,7 @@ its check on a bad netlist, `signoff run --early` at both levels, the
 four-state reset simulation, the reset-phase testbench of the readout
 FIFO, the entry gate checks and the scan shift simulation, each own check
 with its test on a bad input. A clean checkout with an empty HOME ran it
-in 10 min 29 s (run C9, commit e347f76).
+in 10 min 20 s (run C10, commit 89827b8).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
