@@ -8,7 +8,7 @@
 PART_BACK_SETUP = $(PART_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(FLOW_DIR)/scripts/back_part.tcl \
                   $(FLOW_DIR)/scripts/antenna_rounds.tcl
 
-.PHONY: cts-part repair-part groute-part route-part eco-part eco2-part sram-part clock-part eco3-part cap-part final-part gds-part
+.PHONY: cts-part repair-part groute-part route-part eco-part eco2-part sram-part clock-part eco3-part cap-part margin-part final-part gds-part
 
 # ================================================================== clock tree
 
@@ -91,11 +91,22 @@ cap-part: eco3-part
 	        env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/cap_part.tcl'
 	@grep -E '^capacitance|^drivers resized|^nets rerouted|^antenna rounds|^\[INFO DRT-0199\]' $(PART_DIR)/logs/5_8_cap.log || true
 
+# Register clock spread and antenna margin on the routed partition: a
+# buffer ahead of the earliest registers' gate, diodes at the gate pins
+# within 10% of a required antenna ratio.
+margin-part: cap-part
+	@$(STAGE) $(PART_DIR)/5_9_margin.odb $(PART_DIR)/logs/5_9_margin.log \
+	    $(PART_DIR)/5_8_cap.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl \
+	    $(FLOW_DIR)/scripts/clock_plan.tcl $(FLOW_DIR)/scripts/antenna_diodes.tcl $(FLOW_DIR)/scripts/margin_part.tcl -- \
+	    sh -c 'env $(PART_ENV) ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/scripts/margin_part.tcl && \
+	        env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/margin_part.tcl'
+	@grep -E '^removed |^tree buffers removed|^register clock spread|^spread|^margin |^nets rerouted|^antenna rounds|^\[INFO DRT-0199\]' $(PART_DIR)/logs/5_9_margin.log || true
+
 # ================================================================== final
 
-final-part: cap-part
+final-part: margin-part
 	@$(STAGE) $(PART_DIR)/6_final.odb $(PART_DIR)/logs/6_final.log \
-	    $(PART_DIR)/5_8_cap.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/final_part.tcl -- \
+	    $(PART_DIR)/5_9_margin.odb $(PART_SDC) $(PART_BACK_SETUP) $(FLOW_DIR)/scripts/extracted.tcl $(FLOW_DIR)/scripts/final_part.tcl -- \
 	    env $(PART_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/final_part.tcl
 	@$(COUNT_UNAPPROVED) --top hpb_part --macro 'RM_IHPSG13_*' $(PART_DIR)/6_final.v
 	@sed -n '/^timing summary/,/^end of summary/p' $(PART_DIR)/logs/6_final.log | grep -E '^(timing|worst|tns|  cells)'

@@ -14,7 +14,7 @@ TOP_BACK_SETUP = $(TOP_SETUP) $(CELLS_DIR)/clock_tree_cells.txt $(TOP_SCRIPTS)/b
                  $(TOP_SCRIPTS)/antenna_rounds.tcl
 TOP_BACK_ENV   = $(TOP_ENV) HPB_CLOCK_CELLS=$(CELLS_DIR)/clock_tree_cells.txt
 
-.PHONY: cts-top repair-top groute-top route-top eco-top eco2-top eco3-top sram-top final-top gds-top
+.PHONY: cts-top repair-top groute-top route-top eco-top eco2-top eco3-top sram-top margin-top final-top gds-top
 
 # ================================================================== clock trees
 
@@ -78,11 +78,18 @@ sram-top: eco3-top
 	    env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/sram_outputs_top.tcl
 	@grep -E '^moved |^inserted |^table output|^nets rerouted|^antenna rounds|^\[INFO DRT-0199\]' $(TOP_DIR)/logs/5_6_sram.log || true
 
+# Diodes at the gate pins within 10% of a required antenna ratio
+margin-top: sram-top
+	@$(STAGE) $(TOP_DIR)/5_7_margin.odb $(TOP_DIR)/logs/5_7_margin.log \
+	    $(TOP_DIR)/5_6_sram.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/antenna_diodes.tcl $(TOP_SCRIPTS)/margin_top.tcl -- \
+	    env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/margin_top.tcl
+	@grep -E '^margin |^antenna rounds|^\[INFO DRT-0199\]' $(TOP_DIR)/logs/5_7_margin.log || true
+
 # ================================================================== final
 
-final-top: sram-top
+final-top: margin-top
 	@$(STAGE) $(TOP_DIR)/6_final.odb $(TOP_DIR)/logs/6_final.log \
-	    $(TOP_DIR)/5_6_sram.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/extracted.tcl $(TOP_SCRIPTS)/final_top.tcl -- \
+	    $(TOP_DIR)/5_7_margin.odb $(TOP_SDC) $(TOP_BACK_SETUP) $(TOP_SCRIPTS)/extracted.tcl $(TOP_SCRIPTS)/final_top.tcl -- \
 	    env $(TOP_BACK_ENV) $(OPENROAD_TOP) $(TOP_SCRIPTS)/final_top.tcl
 	@$(COUNT_UNAPPROVED) --top hpb_top --macro 'RM_IHPSG13_*' --macro hpb_part $(TOP_DIR)/6_final.v
 	@sed -n '/^timing summary/,/^end of summary/p' $(TOP_DIR)/logs/6_final.log | grep -E '^(timing|worst|tns|  cells)'

@@ -6,7 +6,7 @@
 source $::env(HPB_ROOT)/flow/scripts/setup.tcl
 source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
 source $::env(HPB_ROOT)/flow/scripts/extracted.tcl
-load_stage 5_8_cap
+load_stage 5_9_margin
 
 # ================================================================== fill
 

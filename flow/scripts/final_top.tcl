@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] load_top.tcl]
 source [file join [file dirname [info script]] back_top.tcl]
 source [file join [file dirname [info script]] extracted.tcl]
-load_top_stage 5_6_sram
+load_top_stage 5_7_margin
 
 # ================================================================== fill
 
