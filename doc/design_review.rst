@@ -292,8 +292,10 @@ unit tests and directed case by ``make test``.
        partition's register clock pins, SRAM pins excluded, at slow with
        the 5% derate on the final layout.
      - ``make clock-spread``, which reads 0.825 ns on release 1.1 and fails
-       on registers clocked 0.6 ns late (``make test-clock-spread``), in
-       run RUN.
+       on registers clocked 0.6 ns late (``make test-clock-spread``): 0.517
+       ns in run SO5, before the routed partition's last stage put a
+       buffer ahead of the earliest registers' branch, and 0.391 ns in run
+       SO7.
    * - DR-18
      - medium
      - Nets that cross a partition edge would have no antenna ratio at the
@@ -301,8 +303,12 @@ unit tests and directed case by ``make test``.
        retiring the named-net repair would leave them unchecked.
      - None in the design. The partition's LEF pins carry the gate and
        diffusion areas behind them, so the top's check computes these
-       ratios, and the kit's deck runs on the merged GDS.
+       ratios, and the kit's deck runs on the merged GDS. The flow's
+       repair with a ratio margin left nets within 1% of a cumulative-area
+       ratio, so a last stage at each level puts a diode beside every gate
+       pin within 10% of a required ratio.
      - ``make antenna-margin`` over every net at both levels, the ``q_*``,
        ``dr_*``, clock and reset nets among them, which fails on a LEF pin
        without gate area (``make test-antenna-margin``), and sign-off
-       ``drc`` item ``own/antenna`` on the merged top GDS, in run SO5.
+       ``drc`` item ``own/antenna`` on the merged top GDS, in runs SO5
+       (11 partition and 15 top nets above 90%) and SO7 (none).

@@ -8,7 +8,7 @@ Larvikite-HPB integration notes
 =================================
 
 ``hpb_top`` is delivered as a hard macro. The figures below come from run
-SO5 (``make signoff`` from a clean checkout of the release 1.2 commit),
+SO7 (``make signoff`` from a clean checkout of the release 1.2 commit),
 whose sign-off runs of both levels pass with the release bars. Each table
 names the part of that run that measured it.
 
@@ -101,28 +101,28 @@ clock tree path of each clock pin, the mean arrival at the port registers
 ==============  ========  ========  ========  ===========================
 Clock           slow      typical   fast      Liberty, slow (max / min)
 ==============  ========  ========  ========  ===========================
-``clk_core``    4.080 ns  2.523 ns  1.682 ns  3.986 / 3.571 ns
-``clk_rd``      0.639 ns  0.401 ns  0.267 ns  0.527 / 0.466 ns
+``clk_core``    3.965 ns  2.458 ns  1.640 ns  3.947 / 3.526 ns
+``clk_rd``      0.651 ns  0.406 ns  0.268 ns  0.528 / 0.467 ns
 ==============  ========  ========  ========  ===========================
 
 ``clk_core`` reaches every flop and SRAM clock pin of the block between
-3.111 and 4.494 ns after the pin at the slow corner, within the 5.1 ns cap,
+2.980 and 4.378 ns after the pin at the slow corner, within the 5.1 ns cap,
 through both levels (own check ``make insertion-delay``, flat). Release
 1.2 builds the trees from smaller buffers, so these arrivals are about
-1.6 ns later than in release 1.1 (2.455 ns mean at slow).
+1.5 ns later than in release 1.1 (2.455 ns mean at slow).
 
 2.2 Balancing the neighbours
 ----------------------------
 
 The chip must clock the neighbours' registers that exchange data with the
 block at the block's port-register arrival, that is, at the arrival of
-``clk_core`` at the block pin plus the figure of section 2.1 (4.080 ns at
+``clk_core`` at the block pin plus the figure of section 2.1 (3.965 ns at
 slow), and likewise for ``clk_rd``. A tree builder that reads the Liberty's
 clock tree path does this. Where the chip balances its neighbours' own sinks
 to the full 5.1 ns insertion figure, the block's ``clk_core`` pin must be
-driven about 1.02 ns at slow after the neighbours' clock pins. A chip tree
+driven about 1.14 ns at slow after the neighbours' clock pins. A chip tree
 that clocks the block pin together with the neighbours' pins leaves the
-block's registers 1.0 ns early, and the port budgets do not then hold.
+block's registers about 1.1 ns early, and the port budgets do not then hold.
 
 3. Port timing
 ==============
@@ -165,21 +165,21 @@ therefore optimistic by the amounts in the table below, each the raw
 view's worst slack at a port less the block's, the largest over the
 ports of the group, in ps, under the hand-off SDC, from ``make
 compare-views`` on the release 1.2 hand-off (``view_comparison_raw.txt``,
-run SO5). Functional and shift mode give the same figures for these
+run SO7). Functional and shift mode give the same figures for these
 groups. The release 1.1 views were optimistic before correction by up to
 236.6 ps (lane hold at slow).
 
 =========  ==============================  =====  ======  =======  ======
 Level      Port group                      Check  Slow    Typical  Fast
 =========  ==============================  =====  ======  =======  ======
-hpb_top    lane (``ev0_*``, ``ev1_*``)     setup  321.3   219.9    154.2
-hpb_top    lane                            hold   319.2   171.3    101.3
-hpb_top    readout (``ro_*``)              setup  171.5   107.0    71.6
-hpb_top    readout                         hold   95.1    53.6     28.4
-hpb_part   queue (``q_*``)                 setup  112.8   79.9     61.7
-hpb_part   queue                           hold   232.3   134.0    79.8
-hpb_part   drain (``dr_*``)                setup  170.5   114.1    81.5
-hpb_part   drain                           hold   218.2   126.0    75.8
+hpb_top    lane (``ev0_*``, ``ev1_*``)     setup  320.1   207.1    145.4
+hpb_top    lane                            hold   315.3   179.4    107.6
+hpb_top    readout (``ro_*``)              setup  158.6   97.8     66.0
+hpb_top    readout                         hold   96.5    55.2     29.2
+hpb_part   queue (``q_*``)                 setup  110.4   78.3     60.3
+hpb_part   queue                           hold   231.7   133.4    79.1
+hpb_part   drain (``dr_*``)                setup  169.5   113.2    80.6
+hpb_part   drain                           hold   218.5   125.9    75.3
 =========  ==============================  =====  ======  =======  ======
 
 Every port is therefore corrected by a measured amount, the block's
@@ -192,13 +192,13 @@ transitions of the standard-cell tables and the midpoints between them,
 15 points from 0.0186 to 2.5074 ns, and each is corrected by the amount
 measured there with ``set_input_transition``. A view stands for an input
 by its pin capacitance, so a driving cell's delay into a long port wire
-reads longer in the view than in the block (about 0.1 ns at the top's
-``scan_in[1]`` at slow with ``sg13g2_buf_4``). Where the hand-off driving
+reads longer in the view than in the block (about 0.07 ns at the top's
+``scan_in[2]`` at slow with ``sg13g2_buf_4``). Where the hand-off driving
 cell then needs a larger value than the table gives, the whole table is
 raised by the difference, so a view is optimistic neither with that
 driving cell nor at a set input transition. It is then pessimistic by
-that difference at the other, up to 107 ps at the top's ``scan_in[1]``
-and 4 ps at the partition. The corrections, tables and raises are listed
+that difference at the other, up to 72 ps at the top's ``scan_in[2]``
+(hold) and 4 ps at the partition. The corrections, tables and raises are listed
 in ``LEVEL_liberty_corrections.txt``. The release 1.1 views predate the
 tables and carried scalar input values corrected at the hand-off SDC alone.
 
@@ -222,7 +222,7 @@ The table below gives the largest optimism at any port, view less flat
 slack in ps, at the worst corner and mode. The release 1.1 views pass at
 the hand-off condition and fail at the doubled one, at their inputs'
 setup, because their scalar values ignore the slower transition. The
-release 1.2 views pass at both (run SO5). The reset inputs' hold is not
+release 1.2 views pass at both (run SO7). The reset inputs' hold is not
 timed, because the SDC cuts it.
 
 =========  =========  ===========================  ===========================
@@ -294,7 +294,7 @@ Chains 0 and 1 belong to ``u_part0``, 2 and 3 to ``u_part1``, 4 and 5 to
 ========
 
 At the sustained workload of the testbench (1.94 events per cycle) and
-the typical corner, the block takes 111.63 mW (sign-off ``power`` of the
+the typical corner, the block takes 111.62 mW (sign-off ``power`` of the
 top, which counts each partition at its own run's figure). The groups are
 given in the table below in mW, by ``make power-breakdown``. Leakage is
 under 0.01 mW at typical.
@@ -303,11 +303,11 @@ under 0.01 mW at typical.
 Group                 Each partition  Top's own    Block (four partitions
                                                    and the top)
 ====================  ==============  ===========  =========================
-Clock network         4.314           11.114       28.37
-Sequential            7.682           20.466       51.19
-Combinational         3.557           6.442        20.67
+Clock network         4.296           11.156       28.34
+Sequential            7.682           20.468       51.19
+Combinational         3.557           6.465        20.69
 SRAMs                 0.386           9.853        11.40
-Total                 15.938          47.875       111.63
+Total                 15.921          47.941       111.62
 ====================  ==============  ===========  =========================
 
 In release 1.1 the block took 149.45 mW, of which 59.4 mW was clock
@@ -328,32 +328,39 @@ of nets into the block can therefore count the block's gates. Every input
 of the partition carries an ``sg13g2_antennanp`` diode beside its pin.
 
 The antenna checks run on the delivered layout are listed in the table
-below. The first three pass at both levels.
+below. All four pass at both levels.
 
 =====================================  ==========================  ==================================
 Check                                  Layout                      Run
 =====================================  ==========================  ==================================
 The flow's ``check_antennas``          every routed database       each routing stage, after repair
                                                                    with a 10% ratio margin
-Sign-off ``antenna`` (the same rule    final database, each level  sign-off, SO5
+Sign-off ``antenna`` (the same rule    final database, each level  sign-off, SO7
 in the technology LEF)
 The kit's KLayout antenna deck         final GDS, each level, the  sign-off ``drc`` check, item
-(``antenna.drc`` of the installed      partition merged into the   ``own/antenna``, SO5
+(``antenna.drc`` of the installed      partition merged into the   ``own/antenna``, SO7
 kit, as installed)                     top's
-Antenna margin, every net, 10% below   final database, each level  ``make antenna-margin``, SO5
+Antenna margin, every net, 10% below   final database, each level  ``make antenna-margin``, SO7
 each required ratio                    (partition pins through
                                        the LEF at the top)
 =====================================  ==========================  ==================================
 
-The margin check finds 11 partition nets (up to 198.71 against 200, on
-Metal4) and 15 top nets (up to 197.51 against 200, on Metal3) above 90% of
-a required cumulative ratio, on which the flow's repair with its 10%
-ratio margin placed no diode.
-They pass every rule above. Every net that touches a partition pin at the
-top keeps a margin of 70% or more (the worst is ``u_queue2.q_valid``,
-58.97 against 200), so the nets above 90% lie inside each level. Release 1.1 repaired four named
-partition nets by a metal-only stage on its database; that stage was
-retired with the new layouts of release 1.2.
+The flow's repair with a 10% ratio margin placed no diode on nets that sat
+between 90% and 99.4% of the cumulative-area ratio of 200, the rule that
+holds while no diffusion joins the net below the layer (11 partition and
+15 top nets in run SO5). A last stage at each level (``5_9_margin`` in the
+partition, ``5_7_margin`` at the top, ``flow/scripts/antenna_diodes.tcl``)
+reads ``check_antennas -verbose`` over the whole block and puts an
+``sg13g2_antennanp`` beside every gate pin within 10% of a required ratio,
+whose 2.02 um2 of diffusion puts the pin under the diffusion rule, and
+routes those nets again, in rounds until no such pin is left. On the
+release layouts the partition stage placed 12 diodes and the top's 6, and
+the margin check then finds no net above 90% of a required ratio: the
+worst are 177.94 against 200 in the partition and 178.12 against 200 at
+the top. Every net that touches a partition pin at the top is among those
+checked. Release 1.1 repaired four named partition nets by a metal-only
+stage on its database; that stage was retired with the new layouts of
+release 1.2.
 
 8. Views
 ========

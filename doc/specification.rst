@@ -249,10 +249,10 @@ Sum                                    4.60 ns  4.83 ns
 Reserve to the 5.1 ns limit            0.50 ns  0.27 ns
 =====================================  =======  =======
 
-The trees of release 1.2 split the insertion differently: the top's
-segment takes up to 1.86 ns and the partition's up to 2.76 ns (timed in the
-partition alone), derated, beyond its share, while the flat insertion of
-4.49 ns at the latest sink holds the limit.
+The trees of release 1.2 split the insertion differently: the partition's
+segment takes up to 2.72 ns (timed in the partition alone, derated),
+beyond its share, while the flat insertion of 4.38 ns at the latest sink
+holds the limit.
 
 The top's own registers are balanced to the partition registers on the
 partition's data ports, which are the registers that the top exchanges data
@@ -280,6 +280,14 @@ one buffer more ahead of it, or ahead of the clock gate that drives it.
 The trees use no dummy loads. At the top, each partition's clock pin is
 delayed where needed so that its registers, which lie the view's latency
 behind the pin, meet the median arrival of the top's registers.
+
+The tree stage balances on estimated wires. On the routed partition, a
+last stage reads the extracted arrivals at the slow corner and, while the
+register clock spread is above 0.45 ns, puts one buffer ahead of the
+highest branch above the earliest register whose registers all arrive in
+the earlier half between the earliest and the median arrival, ahead of
+the clock gate where a gate drives that branch. A tree buffer left with
+no load is removed there.
 
 The limits on the trees are given in the table below. The register clock
 spread is the latest less the earliest late arrival at the partition's

@@ -85,3 +85,12 @@ W12,both,own checks and hand-off,43c5866,0.050,,0.052,,,,"the make signoff steps
 C9,both,test (CI),e347f76,,,,,,,"clean-checkout CI run, empty HOME, 10 min 29 s: every step passed (rc 0)"
 SO5,both,make signoff (release 1.2),43c5866,0.050,,0.052,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 8 sign-off cores, 153 min 30 s: signoff run --release SIGNOFF PASS at hpb_part (30 checks) and hpb_top (31), record agreeing; block 111.63 mW, partition clock 4.31 mW, top clock 11.11 mW; every own check, make handoff and make compare-views pass but clock-spread (0.517 ns) and antenna-margin (11 and 15 nets), open in signoff/pending, and power-breakdown, which stopped on an unloaded clock net and passed in the same clone after the script fix e320e1f (checkout at 4a4b491); netlists and DEF equal to S12, S13"
 C10,both,test (CI),89827b8,,,,,,,"clean-checkout CI run, empty HOME, 10 min 20 s: every step passed (rc 0)"
+X6,hpb_top,margin stage (trial on the SO5 top),4652be0,,,,,,,"margin_top.tcl on a copy of the release 1.2 top database of SO5 (5_6_sram): round 1 put 16 diodes beside gate pins above 90% of a required ratio; their new routes broke the rule on 2 nets (244.23 of 200 at worst), round 2 put 2 more diodes, round 3 found none; repair_antennas -ratio_margin 10 and 30 on the SO5 partition database reported 0 violations, 99 placed diodes on so many nets that legalization failed (DPL-0036)"
+X7,hpb_part,margin stage (5_9_margin),4652be0,,,,,0,,"working build: u_histogram/delaybuf_0_clk_core (buf_16, no load) removed; clkbuf_spread_1 (buf_4, 0.174 ns) ahead of clkbuf_leaf_3_clk_core, which clocks the view table's g_view[1] gate (32 registers at 2.235 ns against a median of 2.551 ns); 12 diodes in one round; then final, GDS and views"
+S14,hpb_part,sign-off (record),4652be0,0.0170,,0.0745,0,0,271287,"signoff run --record on the working build: SIGNOFF PASS, 29 checks; 15.92 mW, clock 4.30 mW; worst setup the bank pair 0 gate enable from drain_pair (+0.050 ns in S12); runs/signoff.csv rewritten"
+S15,hpb_top,sign-off (record),4652be0,0.0912,,0.0529,0,0,474291,"signoff run --record on the working build, top rebuilt from synthesis on the new partition views, 6 diodes in 5_7_margin: SIGNOFF PASS, 30 checks, levels on S14; block 111.62 mW, top clock 11.16 mW; runs/signoff.csv rewritten"
+C11,both,test (CI),4652be0,,,,,,,"clean-checkout CI run, empty HOME, 9 min 47 s: every step passed (rc 0)"
+SO6,both,make signoff (stopped),4652be0,0.017,,0.075,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 8 sign-off cores: partition built in 3,511 s and SIGNOFF PASS with --release (30 checks), views, top built in 2,332 s; stopped after views-top once make handoff on the working build had stopped at the top's scan_out[10] (setup and hold corrections 0.53 ps apart, bound 0.5 ps)"
+W13,both,own checks and hand-off,7239122,0.017,,0.055,,,,"the make signoff steps after signoff-top, on the working build of S14 and S15: every step passed; clock-spread 0.391 ns; antenna-margin 0 nets above 90% (worst 177.94 and 178.12 of 200); flat setup +0.017 ns, hold +0.055 ns; insertion 2.980 to 4.378 ns; bank lead 0.108 ns or more; make handoff first stopped on 4652be0 at the top's scan_out[10] (corrections 0.53 ps apart, bound 0.5 ps), then passed on 7239122; make compare-views PASS at both conditions, at most 1 ps optimistic"
+C12,both,test (CI),7239122,,,,,,,"clean-checkout CI run, empty HOME, 10 min 23 s: every step passed (rc 0)"
+SO7,both,make signoff (release 1.2),7239122,0.017,,0.055,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 8 sign-off cores, 159 min 49 s: every step passed; signoff run --release SIGNOFF PASS at hpb_part (30 checks) and hpb_top (31), record agreeing with S14, S15; block 111.62 mW, partition clock 4.30 mW, top clock 11.16 mW; clock-spread 0.391 ns; antenna-margin 0 nets above 90% at both levels; make handoff and make compare-views pass (at most 1 ps optimistic); netlists and DEF equal to S14, S15, W13"

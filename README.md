@@ -14,22 +14,24 @@ The routed top (2,097.36 x 3,073.50 um) of release 1.2 with the cell
 density of its spine in grey, the `clk_core` tree in red and the `clk_rd`
 tree in blue (the trunk wide, leaf nets faint, buffers as dots), and the
 four partitions and four table SRAMs. It is drawn by `make picture-top`
-from the top of run S13; the routed partition of run S12 is in
+from the top of run S15; the routed partition of run S14 is in
 `runs/hpb_part_routed.png`.
 
 ## Release 1.2
 
-Release 1.2 is commit 43c5866 for its design, flow and sign-off
-configurations; later commits change only the power breakdown script,
-documents and run records. `make signoff` from a clean checkout of that
-commit, with `build/` an empty folder and an empty HOME, built both levels
-and gave SIGNOFF PASS with `signoff run --release` at `hpb_part` (30
-checks) and `hpb_top` (31), in one run of 153 min 30 s (run SO5,
-`runs/so5_release.rst`). Every own check, the hand-off and the view
-comparison passed, but three steps: the register clock spread and the
-antenna margin, which `signoff/pending` lists as open, and the power
-breakdown, whose script stopped on an unloaded clock net and, fixed in
-commit e320e1f, passed in the same checkout. Release 1.1 is commit
+Release 1.2 is commit 7239122 for its design, flow and sign-off
+configurations; later commits change only documents and run records.
+`make signoff` from a clean checkout of that commit, with `build/` an
+empty folder and an empty HOME, built both levels and gave SIGNOFF PASS
+with `signoff run --release` at `hpb_part` (30 checks) and `hpb_top`
+(31), and every own check, the hand-off and the view comparison passed
+(run SO7, `runs/so7_release.rst`). The first build of release 1.2, commit
+43c5866 (run SO5, `runs/so5_release.rst`), left the partition's register
+clock spread and the antenna margin open; commit 4652be0 adds a last
+stage on each routed level that closes both, and commit 7239122 lets the
+hand-off views place an output's table where its setup and hold
+corrections differ by up to 1 ps (the new top layout put one output
+0.53 ps apart, beyond the bound of 0.5 ps). Release 1.1 is commit
 a2471c9 and builds from that commit; release 1.0 is commit 646ddf8.
 
 Release 1.2 recovers clock power. In release 1.1 the clock networks took
@@ -57,8 +59,16 @@ are unchanged. The changes from release 1.1 are these.
   the partition's pins counted at the top through its LEF. The release 1.1
   repair stage on four named nets and its configuration `hpb_part_eco`
   are retired from `make signoff`.
-- A last partition stage resizes drive-1 cells that the repair rounds
+- A partition stage resizes drive-1 cells that the repair rounds
   leave over 270 fF at the slow corner (`make cap-part`).
+- A last stage on each routed level (`make margin-part`, `make
+  margin-top`). In the partition it puts one buffer ahead of the earliest
+  registers' branch, which the routed tree left 0.3 ns before the median,
+  and removes a delay buffer that drove nothing; the register clock
+  spread falls from 0.517 to 0.391 ns. At both levels it puts a diode
+  beside every gate pin within 10% of a required antenna ratio, since the
+  flow's repair with a ratio margin placed none on cumulative-area ratios
+  up to 198.71 of 200.
 - Hand-off Liberty views with setup and hold tables over the input
   transition, corrected on the release 1.2 layout, and `make
   compare-views` at a second condition, twice the load and twice the
@@ -71,11 +81,11 @@ are unchanged. The changes from release 1.1 are these.
 
 ## Status
 
-Figures in this section come from run SO5 on commit 43c5866, whose
-sign-off figures, netlists and DEF files equal those of runs S12, S13 and
-W12 on the working build; `runs/runs.csv` lists every run. The
+Figures in this section come from run SO7 on commit 7239122, whose
+sign-off figures, netlists and DEF files equal those of runs S14, S15 and
+W13 on the working build; `runs/runs.csv` lists every run. The
 before-and-after tables of every target and power group are in
-`runs/so5_release.rst`.
+`runs/so7_release.rst`.
 
 RTL freeze: the RTL is frozen again at commit a9ea373, the clock gating
 of release 1.2 and the last change to `rtl/`. The frozen outlines of both
@@ -89,18 +99,23 @@ Closed:
   all checks in func and shift at the slow, typical and fast corners, the
   outline and power goals, the record and, at the top, `levels` on the
   partition's run.
-- Power at `test=workload`, typical: the block takes 111.63 mW (149.45 mW
-  in release 1.1), the partition's clock network 4.31 mW (9.42 mW) and the
-  top's own 11.11 mW (21.77 mW), each within its release 1.2 goal.
+- Power at `test=workload`, typical: the block takes 111.62 mW (149.45 mW
+  in release 1.1), the partition's clock network 4.30 mW (9.42 mW) and the
+  top's own 11.16 mW (21.77 mW), each within its release 1.2 goal.
+- The partition's register clock spread: 0.391 ns at slow (0.825 ns in
+  release 1.1), under the release 1.2 target of 0.5 ns (`make
+  clock-spread`).
 - Antennas, at each level: nothing reported by the flow's
   `check_antennas` after every routing step, by sign-off's `antenna`
   check, or by the kit's antenna deck as installed on the final GDS, the
-  partition merged into the top (sign-off `drc` item `own/antenna`).
+  partition merged into the top (sign-off `drc` item `own/antenna`); and
+  every net keeps 10% below each required ratio (`make antenna-margin`:
+  worst 177.94 of 200 in the partition, 178.12 of 200 at the top).
 - Flat timing across both levels at slow and fast in both modes, and
   `clk_core` insertion within 5.1 ns at every sink.
 - Each bank's SRAM clock leads its earliest read-data capture register at
   every corner.
-- Clock pin slew at every corner: at most 0.108 ns at a register clock pin
+- Clock pin slew at every corner: at most 0.106 ns at a register clock pin
   at typical (limit 150 ps), and every pin within its Liberty limit. The
   SDCs set no clock transition limit.
 - Hand-off of both levels (`make handoff`) with Liberty views whose setup
@@ -113,33 +128,18 @@ Closed:
 
 Still open:
 
-- The partition's register clock spread is 0.517 ns at slow against the
-  release 1.2 target of under 0.5 ns (row `own:clock-spread` in
-  `signoff/pending`; 0.825 ns in release 1.1). The earliest registers are
-  the view table's behind their gates and the latest a leaf of the u path.
-  Three trees were built: the builder's alone, which spread 0.74 ns at the
-  tree stage once legalized; the plan with tree cells moved off the banks
-  to the nearer side, 0.39 ns at the tree stage; and the plan as
-  released, 0.29 ns at the tree stage and 0.517 ns routed. A stage that
-  delayed early branches on the routed partition left two new clock nets
-  open and was withdrawn.
-- `check_antennas` reads 11 partition nets (up to 198.71 against 200,
-  Metal4) and 15 top nets (up to 197.51 against 200, Metal3) above 90% of
-  a required ratio (row `own:antenna-margin`). Each is a cumulative-area
-  ratio, and `repair_antennas` with a 10% ratio margin after each route
-  placed no diode on them; the option was introduced for the partial
-  ratios, which fits, but this was not traced in the tool. A diode stage
-  driven by the margin check was not built. They pass every antenna rule
-  that was run, and every net that touches a partition pin keeps 70% of
-  its margin or more.
 - The partition's insertion rose with the smaller tree buffers: its
-  registers lie 2.31 ns behind its pin at slow (1.22 ns in release 1.1),
-  beyond the specification's planned 2.40 ns for the partition only at its
-  latest sink (2.76 ns with the derate). The block's insertion stays within
-  5.1 ns (3.11 to 4.49 ns), and the top's registers now sit 4.08 ns on average
-  after the pin at slow, which the integration notes, section 2, give.
-- One `sg13g2_buf_16` delay buffer in each partition drives no load, left
-  on the bank pair 0 gate's former clock net by the bank clock stage.
+  registers lie 2.27 ns on average behind its pin at slow (1.22 ns in
+  release 1.1), beyond the specification's planned 2.40 ns for the
+  partition only at its latest sinks (2.72 ns with the derate). The
+  block's insertion stays within 5.1 ns (2.98 to 4.38 ns), and the top's
+  registers sit 3.96 ns on average after the pin at slow, which the
+  integration notes, section 2, give.
+- The partition's worst setup slack is +0.017 ns at slow (+0.050 ns in
+  run SO5), at the enable of bank pair 0's clock gate from
+  `u_histogram/drain_pair`; the gate is clocked ahead of the registers so
+  that its banks lead their capture registers (specification, section
+  2.4). Flat timing reads the same path at the same slack in `u_part0`.
 - The readout FIFO entries (1,040 bits, loaded in 0.57% of the workload's
   cycles) and the dispatch slot store (648 bits, 14.6%) are not gated.
   The power goals are met without them.
@@ -151,34 +151,34 @@ below with the figures measured.
 
 | Target | Specification or release 1.2 | Measured | Run |
 |---|---|---|---|
-| Power, block (`hpb_top` `power_mw`), test=workload, typical | at most 128 mW | 111.63 mW (1.1: 149.45 mW); 4 partitions 63.75 mW and the top's own 47.88 mW, of which its 4 table SRAMs 9.85 mW | SO5 |
-| Clock network, partition (`clock_power_mw`) | at most 6.0 mW | 4.31 mW (9.42 mW) | SO5 |
-| Clock network, top's own logic (`clock_power_mw`) | at most 12.0 mW | 11.11 mW (21.77 mW) | SO5 |
-| Partition register clock spread, slow | under 0.5 ns | 0.517 ns (0.825 ns), listed as open | SO5, own check |
-| Clock tree buffers | sized to their load | partition 279 buf_4, 54 buf_8, 49 buf_16 (1.1: 374 buf_16 and 102 dummy loads); top 508, 155, 124 (789 buf_16) | SO5, `make power-breakdown` |
-| Clock pin slew | 150 ps at typical, Liberty limit at every corner | 0.105 ns partition, 0.108 ns top at typical; every pin within its limit | SO5, own check |
-| Clock, partition | 8.47 ns, every corner and mode | setup +0.050 ns (slow), hold +0.065 ns (fast), sign-off | SO5 |
-| Clock, top | 8.47 ns and 10.0 ns, every corner and mode | setup +0.077 ns (slow), hold +0.052 ns (fast), sign-off | SO5 |
-| Flat timing across both levels | met | setup +0.050 ns (slow), hold +0.052 ns (fast) | SO5, own check |
-| clk_core insertion delay, flat | 5.1 ns at slow | 3.111 to 4.494 ns over 10,886 sinks | SO5, own check |
-| Bank clock before its capture registers | every corner | lead 0.145 ns or more | SO5, own check |
-| Sustained throughput | 1.8 events per cycle | 1.9393 | bench test=workload, SO5 |
-| Line and branch coverage | 90% | partition 100% and 97.90%, top 99.40% and 95.67% | SO5 |
-| Mutants caught | 85% overall, 70% control | partition 93.3% and 85%, top 93.3% and 75% | SO5 |
-| Cells, buffers and ties aside | about 77,000 | 75,766 over all levels (top 20,114, partition 13,913) | SO5 |
-| Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um, goals pass | SO5 |
-| Partition utilization | 52% | 49.4% of the area left by the banks (floorplan check) | SO5 |
-| Instances outside the approved list | 0 | 0 at both levels, final netlists | SO5, own check |
-| Hold buffers | under 10% of cell area | 1.94% partition, 1.69% top | SO5, own check |
-| Static IR drop, both levels summed | 3% per rail | VDD 0.249%, VSS 0.274% | SO5, own check |
-| DRC, LVS | clean | 0 and clean at both levels, the partition merged into the top | SO5 |
-| Antennas | the kit's rules | nothing reported by `check_antennas`, sign-off `antenna` or the kit's antenna deck, at both levels | SO5 |
-| Antenna margin | 10% below every required ratio, every net | 11 partition and 15 top nets above 90%, listed as open | SO5, own check |
-| Hand-off views against flat timing | never more than 5 ps optimistic, at two conditions | at most 1.0 ps at twice the load and input transition, 0.0 ps at the hand-off condition | SO5, `make compare-views` |
-| TopMetal2 spacing | 5 um beside wide lines | clean at both levels | SO5, own check |
-| Scan chains | 2 a partition, 3 + 1 top | 838 + 838; 1,382, 1,382, 1,382, 96; all shift | SO5, own check |
-| Four-state reset simulation | no control output unknown | 0 unknown samples | SO5, own check |
-| Entry clock gates | enabled exactly in the writing cycle | 48 gated entries checked in 2 directed runs, 0 errors | SO5, `make gating` |
+| Power, block (`hpb_top` `power_mw`), test=workload, typical | at most 128 mW | 111.62 mW (1.1: 149.45 mW); 4 partitions 63.68 mW and the top's own 47.94 mW, of which its 4 table SRAMs 9.85 mW | SO7 |
+| Clock network, partition (`clock_power_mw`) | at most 6.0 mW | 4.30 mW (9.42 mW) | SO7 |
+| Clock network, top's own logic (`clock_power_mw`) | at most 12.0 mW | 11.16 mW (21.77 mW) | SO7 |
+| Partition register clock spread, slow | under 0.5 ns | 0.391 ns (0.825 ns) | SO7, own check |
+| Clock tree buffers | sized to their load | partition 280 buf_4, 54 buf_8, 48 buf_16 (1.1: 374 buf_16 and 102 dummy loads); top 508, 153, 129 (789 buf_16) | SO7, `make power-breakdown` |
+| Clock pin slew | 150 ps at typical, Liberty limit at every corner | 0.105 ns partition, 0.106 ns top at typical; every pin within its limit | SO7, own check |
+| Clock, partition | 8.47 ns, every corner and mode | setup +0.017 ns (slow), hold +0.075 ns (fast), sign-off | SO7 |
+| Clock, top | 8.47 ns and 10.0 ns, every corner and mode | setup +0.091 ns (slow), hold +0.053 ns (fast), sign-off | SO7 |
+| Flat timing across both levels | met | setup +0.017 ns (slow), hold +0.055 ns (fast) | SO7, own check |
+| clk_core insertion delay, flat | 5.1 ns at slow | 2.980 to 4.378 ns over 10,886 sinks | SO7, own check |
+| Bank clock before its capture registers | every corner | lead 0.108 ns or more | SO7, own check |
+| Sustained throughput | 1.8 events per cycle | 1.9393 | bench test=workload, SO7 |
+| Line and branch coverage | 90% | partition 100% and 97.89%, top 99.40% and 95.66% | SO7 |
+| Mutants caught | 85% overall, 70% control | partition 93.3% and 85%, top 93.3% and 75% | SO7 |
+| Cells, buffers and ties aside | about 77,000 | 75,766 over all levels (top 20,114, partition 13,913) | SO7 |
+| Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um, goals pass | SO7 |
+| Partition utilization | 52% | 49.4% of the area left by the banks (floorplan check) | SO7 |
+| Instances outside the approved list | 0 | 0 at both levels, final netlists | SO7, own check |
+| Hold buffers | under 10% of cell area | 1.94% partition, 1.76% top | SO7, own check |
+| Static IR drop, both levels summed | 3% per rail | VDD 0.259%, VSS 0.277% | SO7, own check |
+| DRC, LVS | clean | 0 and clean at both levels, the partition merged into the top | SO7 |
+| Antennas | the kit's rules | nothing reported by `check_antennas`, sign-off `antenna` or the kit's antenna deck, at both levels | SO7 |
+| Antenna margin | 10% below every required ratio, every net | worst 177.94 of 200 partition, 178.12 of 200 top (11 and 15 nets above 90% in SO5) | SO7, own check |
+| Hand-off views against flat timing | never more than 5 ps optimistic, at two conditions | at most 1 ps at twice the load and input transition, none at the hand-off condition; by construction the top's `scan_out[10]` setup reads 0.6 ps optimistic at slow in func, as its corrections report lists | SO7, `make compare-views` |
+| TopMetal2 spacing | 5 um beside wide lines | clean at both levels | SO7, own check |
+| Scan chains | 2 a partition, 3 + 1 top | 838 + 838; 1,382, 1,382, 1,382, 96; all shift | SO7, own check |
+| Four-state reset simulation | no control output unknown | 0 unknown samples | SO7, own check |
+| Entry clock gates | enabled exactly in the writing cycle | 48 gated entries checked in 2 directed runs, 0 errors | SO7, `make gating` |
 
 ## Building and testing
 
@@ -199,17 +199,18 @@ its check on a bad netlist, `signoff run --early` at both levels, the
 four-state reset simulation, the reset-phase testbench of the readout
 FIFO, the entry gate checks and the scan shift simulation, each own check
 with its test on a bad input. A clean checkout with an empty HOME ran it
-in 10 min 20 s (run C10, commit 89827b8).
+in 10 min 23 s (run C12, commit 7239122).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
 buffers, clock tree from the plan, repair, global route with antenna
 repair, detailed route, two repair rounds on the extracted layout, bank
 output buffers, bank clocks ahead of capture with a third repair round,
-the capacitance stage, fill, GDS; then the partition's views from its
-final database; then the top with its own stages and three repair
-rounds). Every detailed route is followed by antenna repair with a 10%
-ratio margin. It runs `signoff run --release` at both levels, then the
+the capacitance stage, the margin stage, fill, GDS; then the partition's
+views from its final database; then the top with its own stages, three
+repair rounds and its margin stage). Every detailed route is followed by
+antenna repair with a 10% ratio margin, and each margin stage puts a
+diode beside every gate pin still within 10% of a required ratio. It runs `signoff run --release` at both levels, then the
 own checks (flat timing, insertion delay, hold share, floorplan, bank
 clocks, register clock spread, clock pin slew, antenna margin over every
 net, IR sum, TopMetal2 spacing, scan shift on the final netlists,
@@ -221,13 +222,14 @@ and the excerpts (`make excerpts`, into `runs/excerpts/`). A step that
 fails but has a row `own:STEP` in `signoff/pending` is reported as open,
 and the target then ends with `make signoff: open`. Each flow stage
 reruns only when its inputs' content changes. From a clean checkout it
-took 153 min 30 s (run SO5); it runs outside CI. The sign-off runs' main
+took 159 min 49 s (run SO7); it runs outside CI. The sign-off runs' main
 figures are kept in `runs/signoff.csv`, which `signoff run --record`
 writes and the `record` check compares.
 
 Other targets: `make place-part`, `make place-top`, `make pictures`
 (`PART_DB`, `TOP_DB`, `PICTURE_LAYERS`), `make picture-top` (`TOP_DEF`),
 `make cases` (regenerates the directed case files from the model),
+`make margin-part`, `make margin-top`,
 `make own-checks`, `make test-own-checks` (each own check on a bad
 input), `make power-breakdown`, `make load-shares` (and
 `load-shares-r11` for the release 1.1 record, given its saved runs),
