@@ -8,7 +8,7 @@ SHELL        := /bin/bash
 PYTHON       ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test ci signoff model-test cases bench-top bench-part early-top early-part
+.PHONY: all test ci signoff model-test cases bench-top bench-part early-top early-part early-top-125 early-part-125
 
 all: test
 
@@ -45,9 +45,16 @@ early-part: place-part
 early-top: place-top
 	signoff run signoff/hpb_top.toml -j $(SIGNOFF_CORES) --early build/hpb_top/3_3_place.odb --out build/signoff/hpb_top.early
 
+early-part-125: place-part
+	signoff run signoff/hpb_part_125.toml -j $(SIGNOFF_CORES) --early build/hpb_part/3_3_place.odb --out build/signoff/hpb_part_125.early
+
+early-top-125: place-top
+	signoff run signoff/hpb_top_125.toml -j $(SIGNOFF_CORES) --early build/hpb_top/3_3_place.odb --out build/signoff/hpb_top_125.early
+
 ci: model-test bench-top bench-part test-count-unapproved ci-flow check-floorplan-part test-check-floorplan early-part \
-    check-floorplan-top test-check-floorplan-top early-top \
-    xprop test-xprop reset-phase test-reset-phase gating test-gating scan-shift-part scan-shift-top test-scan-shift
+    early-part-125 check-floorplan-top test-check-floorplan-top early-top early-top-125 \
+    xprop test-xprop reset-phase test-reset-phase gating test-gating scan-shift-part scan-shift-top test-scan-shift \
+    bank-clear test-bank-clear test-drive-report
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the records under runs/, from a level's database
@@ -76,10 +83,11 @@ pictures:
 # level, then the project's own checks on the final netlists. Each step runs
 # even when an earlier one failed, and the target fails at the end if any
 # did. It takes hours and runs outside CI.
-SIGNOFF_STEPS = gds-part signoff-part views-final \
-    gds-top views-top signoff-top \
-    flat-timing insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock clock-spread clock-slew \
-    antenna-margin ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final xprop gating count-final \
+SIGNOFF_STEPS = gds-part signoff-part signoff-part-125 views-final \
+    gds-top views-top signoff-top signoff-top-125 \
+    flat-timing flat-timing-125 insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock clock-spread clock-slew \
+    antenna-margin ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final bank-clear bank-clear-netlist xprop gating count-final \
+    drive-report \
     power-breakdown load-shares handoff compare-views excerpts
 SIGNOFF_RUN  ?= make-signoff
 
@@ -101,12 +109,18 @@ signoff:
 	if [ -n "$$listed" ]; then echo "make signoff: open, failed only where signoff/pending lists the miss:$$listed"; exit 0; fi; \
 	echo "make signoff: every step passed"
 
-.PHONY: signoff-part signoff-top views-final scan-shift-final count-final
+.PHONY: signoff-part signoff-top signoff-part-125 signoff-top-125 views-final scan-shift-final count-final
 signoff-part:
 	signoff run signoff/hpb_part.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_part.full
 
+signoff-part-125:
+	signoff run signoff/hpb_part_125.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_part_125.full
+
 signoff-top:
 	signoff run signoff/hpb_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_top.full
+
+signoff-top-125:
+	signoff run signoff/hpb_top_125.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_top_125.full
 
 views-final:
 	$(MAKE) --no-print-directory views-part PART_PLACED=$(PART_DIR)/6_final.odb PART_SPEF=$(PART_DIR)/6_final

@@ -35,7 +35,7 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 # The stock ABC script maps for delay and gives slow logic on this kit;
 # the area script met the clock with fewer cells.
 export ABC_AREA                = 1
-export ABC_CLOCK_PERIOD_IN_PS  = 8470
+export ABC_CLOCK_PERIOD_IN_PS  = 8000
 export SYNTH_HIERARCHICAL      = 0
 export REMOVE_ABC_BUFFERS      = 1
 export SKIP_REPORT_METRICS     = 1

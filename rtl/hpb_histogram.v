@@ -17,6 +17,8 @@ module hpb_histogram (
     input  wire        bin_bank,
     input  wire [8:0]  bin_word,
     input  wire        bin_half,
+    input  wire        ahead_valid,
+    input  wire        ahead_parity,
 
     input  wire        drain_space,
     output wire        drain_issue,
@@ -239,6 +241,10 @@ module hpb_histogram (
     wire [31:0] capture [0:3];
     wire [1:0]  pair_clock;
 
+    // Drain read and draining pair of the next cycle
+    wire drain_read_ahead = drain_issue & ~last_count;
+    wire drain_pair_ahead = e2_frame_end ? e2_parity : drain_pair;
+
     genvar pair;
     generate
         for (pair = 0; pair < 2; pair = pair + 1) begin : g_pair
@@ -258,10 +264,30 @@ module hpb_histogram (
             assign write_address   = zero_writes ? zero_address : e3_word;
             assign write_data      = zero_writes ? 32'd0 : e3_data;
 
-            // Pair clock runs only in cycles with an access on either port
+            // Pair clock runs in cycles that may access either port. The
+            // enable is registered a cycle ahead, beside the gate, as the
+            // union of the next cycle's possible accesses: a bin read (a
+            // coincidence leaving M3 with this parity, in the tile or not),
+            // the E3 write-back, a drain read of this pair and its zero
+            // write, and the clear. It resets open, because the clear
+            // starts at the release of rst_n with nothing to predict it.
+            reg pair_enable;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    pair_enable <= 1'b1;
+                end else begin
+                    pair_enable <= clear_active
+                                 | (ahead_valid & (ahead_parity == pair))
+                                 | (e2_valid & (e2_parity == pair))
+                                 | (drain_read_ahead & (drain_pair_ahead == pair))
+                                 | (d0_read & (drain_pair == pair));
+                end
+            end
+
             hpb_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (|{read_enable, write_enable}),
+                .enable      (pair_enable),
                 .test_enable (test_enable),
                 .gated_clk   (pair_clock[pair])
             );

@@ -115,6 +115,8 @@ module hpb_part (
     wire       bin_bank;
     wire [8:0] bin_word;
     wire       bin_half;
+    wire       ahead_valid;
+    wire       ahead_parity;
 
     hpb_placement u_placement (
         .clk               (clk_core),
@@ -135,7 +137,9 @@ module hpb_part (
         .bin_parity        (bin_parity),
         .bin_bank          (bin_bank),
         .bin_word          (bin_word),
-        .bin_half          (bin_half)
+        .bin_half          (bin_half),
+        .ahead_valid       (ahead_valid),
+        .ahead_parity      (ahead_parity)
     );
 
     // ----------------------------------------------------------------
@@ -158,6 +162,8 @@ module hpb_part (
         .bin_bank      (bin_bank),
         .bin_word      (bin_word),
         .bin_half      (bin_half),
+        .ahead_valid   (ahead_valid),
+        .ahead_parity  (ahead_parity),
         .drain_space   (drain_space),
         .drain_issue   (drain_issue),
         .word_push     (word_push),

@@ -27,7 +27,9 @@ module hpb_placement (
     output wire        bin_parity,
     output wire        bin_bank,
     output wire [8:0]  bin_word,
-    output wire        bin_half
+    output wire        bin_half,
+    output wire        ahead_valid,
+    output wire        ahead_parity
 );
 
     // The u and t paths have their own operand registers and meet only at
@@ -64,7 +66,9 @@ module hpb_placement (
         .bin_parity        (bin_parity),
         .bin_bank          (bin_bank),
         .bin_word          (bin_word),
-        .bin_half          (bin_half)
+        .bin_half          (bin_half),
+        .ahead_valid       (ahead_valid),
+        .ahead_parity      (ahead_parity)
     );
 
 endmodule

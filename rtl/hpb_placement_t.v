@@ -29,7 +29,12 @@ module hpb_placement_t (
     output reg         bin_parity,
     output reg         bin_bank,
     output reg  [8:0]  bin_word,
-    output reg         bin_half
+    output reg         bin_half,
+
+    // The coincidence that may give the next cycle's bin access, and its
+    // parity, one cycle ahead of bin_valid and bin_parity
+    output wire        ahead_valid,
+    output wire        ahead_parity
 );
 
     // ----------------------------------------------------------------
@@ -152,6 +157,9 @@ module hpb_placement_t (
             m3_frame_end   <= m2_frame_end;
         end
     end
+
+    assign ahead_valid  = m3_coincidence;
+    assign ahead_parity = m3_parity;
 
     always @(posedge clk) begin
         m3_parity     <= m2_parity;

@@ -21,13 +21,13 @@ BANK_SRAM   = RM_IHPSG13_2P_512x32_c2_bm_bist
 .PHONY: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 .PHONY: own-checks test-own-checks test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing
 .PHONY: test-bank-clock excerpts test-excerpts antenna-margin test-antenna-margin clock-spread test-clock-spread
-.PHONY: clock-slew test-clock-slew
+.PHONY: clock-slew test-clock-slew flat-timing-125 drive-report test-drive-report
 
 own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock \
     clock-spread clock-slew antenna-margin
 
 test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock \
-    test-clock-spread test-clock-slew test-excerpts test-antenna-margin test-compare-views
+    test-clock-spread test-clock-slew test-excerpts test-antenna-margin test-compare-views test-drive-report
 
 # ================================================================== inputs
 
@@ -40,6 +40,13 @@ CHECK_PART_DB ?= $(firstword $(wildcard $(patsubst %,$(HPB_ROOT)/build/hpb_part/
 CHECK_TOP_DB  ?= $(firstword $(wildcard $(patsubst %,$(HPB_ROOT)/build/hpb_top/%.odb,$(FLOW_STAGES))))
 PART_EXPORT    = $(CHECK_DIR)/database/hpb_part.$(basename $(notdir $(CHECK_PART_DB)))
 TOP_EXPORT     = $(CHECK_DIR)/database/hpb_top.$(basename $(notdir $(CHECK_TOP_DB)))
+
+# ================================================================== grades
+
+# The SDC takes the clk_core period of the grade in CORE_PERIOD. The checks
+# judge the specification's grade (118 MHz) unless told otherwise; flat
+# timing at 125 MHz has a target and a folder of its own.
+CHECK_PERIOD ?= 8.47
 
 # ================================================================== flat timing
 
@@ -80,7 +87,7 @@ endif
 
 # flat_session ROLE,MODE,CHECK,SDC,LOG
 define flat_session
-env FLAT_TOP=$(FLAT_TOP) FLAT_PART=$(FLAT_PART) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+env CORE_PERIOD=$(CHECK_PERIOD) FLAT_TOP=$(FLAT_TOP) FLAT_PART=$(FLAT_PART) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
     FLAT_MODE=$(2) FLAT_ROLE=$(1) FLAT_CORNER=$(FLAT_CORNER_$(1)) FLAT_CHECK=$(3) \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
     FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_PART_SPEF=$(FLAT_PART_SPEF_$(1)) \
@@ -108,6 +115,9 @@ flat-timing: $(FLAT_INPUTS)
 INSERTION_CLOCK ?= clk_core
 INSERTION_LIMIT ?= 5.1
 
+flat-timing-125:
+	@$(MAKE) --no-print-directory flat-timing CHECK_PERIOD=8.00 CHECK_DIR=$(CHECK_DIR)/grade_125
+
 insertion-delay: $(FLAT_INPUTS)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; $(call flat_session,slow,func,insertion,$(FLAT_SDC),$(CHECK_DIR)/insertion_delay.log) || status=1; \
@@ -125,7 +135,7 @@ BANK_LIBERTY_fast     ?= $(CHECK_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(C
 
 # bank_session CORNER,EXTRA,LOG
 define bank_session
-env BANK_CORNER=$(1) BANK_NETLIST=$(PART_SIGNOFF)/layout/final.v \
+env CORE_PERIOD=$(CHECK_PERIOD) BANK_CORNER=$(1) BANK_NETLIST=$(PART_SIGNOFF)/layout/final.v \
     BANK_SPEF=$(PART_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_$(1)).spef \
     BANK_LIBERTY="$(BANK_LIBERTY_$(1))" BANK_SDC=$(HPB_ROOT)/flow/constraints/hpb_part.sdc BANK_EXTRA=$(2) \
     sta -no_init -exit $(HPB_ROOT)/scripts/bank_clock.tcl >$(3) 2>&1
@@ -147,7 +157,7 @@ CLOCK_SPREAD_RESULT   = grep -E '^(register|  |earliest|latest|clock_spread)|^Er
 
 # clock_spread EXTRA,LOG
 define clock_spread
-env SPREAD_NETLIST=$(PART_SIGNOFF)/layout/final.v SPREAD_SPEF=$(PART_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_slow).spef \
+env CORE_PERIOD=$(CHECK_PERIOD) SPREAD_NETLIST=$(PART_SIGNOFF)/layout/final.v SPREAD_SPEF=$(PART_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_slow).spef \
     SPREAD_LIBERTY="$(CLOCK_SPREAD_LIBERTY)" SPREAD_SDC=$(HPB_ROOT)/flow/constraints/hpb_part.sdc \
     SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) SPREAD_EXTRA=$(1) \
     sta -no_init -exit $(HPB_ROOT)/scripts/clock_spread.tcl >$(2) 2>&1
@@ -175,7 +185,7 @@ CLOCK_SLEW_RESULT = grep -E '^(SDC|worst|clock_slew)|^  (typical|Liberty|SDC|no)
 
 # clock_slew_part CORNER,EXTRA,LOG
 define clock_slew_part
-env SLEW_LEVEL=hpb_part SLEW_CORNER=$(BANK_SPEF_NAME_$(1)) SLEW_ROLE=$(1) \
+env CORE_PERIOD=$(CHECK_PERIOD) SLEW_LEVEL=hpb_part SLEW_CORNER=$(BANK_SPEF_NAME_$(1)) SLEW_ROLE=$(1) \
     SLEW_NETLIST=$(PART_SIGNOFF)/layout/final.v SLEW_SPEF=$(PART_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_$(1)).spef \
     SLEW_LIBERTY="$(BANK_LIBERTY_$(1))" SLEW_SDC=$(HPB_ROOT)/flow/constraints/hpb_part.sdc \
     SLEW_TYP_LIMIT=$(CLOCK_SLEW_TYP) SLEW_EXTRA=$(2) \
@@ -184,7 +194,7 @@ endef
 
 # clock_slew_top CORNER,LOG
 define clock_slew_top
-env SLEW_LEVEL=hpb_top SLEW_CORNER=$(BANK_SPEF_NAME_$(1)) SLEW_ROLE=$(1) \
+env CORE_PERIOD=$(CHECK_PERIOD) SLEW_LEVEL=hpb_top SLEW_CORNER=$(BANK_SPEF_NAME_$(1)) SLEW_ROLE=$(1) \
     SLEW_NETLIST="$(PART_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v" \
     SLEW_SPEF=$(TOP_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_$(1)).spef \
     SLEW_PART_SPEF=$(PART_SIGNOFF)/parasitics/$(BANK_SPEF_NAME_$(1)).spef SLEW_INSTANCES="$(FLAT_INSTANCES)" \
@@ -224,6 +234,42 @@ hold-share-part:
 hold-share-top:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; $(call hold_share,$(HOLD_TOP_DB),$(CHECK_DIR)/hold_share_top.log)
+
+# ================================================================== drive on near-critical paths
+
+# Cells by drive on every setup path within a tenth of the period, from the
+# 125 MHz sign-off runs of both levels. It is a report: it fails only when it
+# cannot run.
+DRIVE_SHARE        ?= 0.10
+DRIVE_PERIOD       ?= 8.00
+DRIVE_PART_SIGNOFF ?= $(HPB_ROOT)/build/signoff/hpb_part_125.full
+DRIVE_TOP_SIGNOFF  ?= $(HPB_ROOT)/build/signoff/hpb_top_125.full
+DRIVE_TOP_LIBERTY  ?= $(FLAT_LIBERTY_slow) $(HPB_ROOT)/build/hpb_part/views/hpb_part_slow.lib
+DRIVE_RESULT        = grep -E '^(drive|paths|  +[0-9 ]|Error)'
+
+# drive_session LEVEL,SIGNOFF,SDC,LIBERTY,LOG
+define drive_session
+env CORE_PERIOD=$(DRIVE_PERIOD) DRIVE_LEVEL=$(1) DRIVE_NETLIST=$(2)/layout/final.v \
+    DRIVE_SPEF=$(2)/parasitics/$(BANK_SPEF_NAME_slow).spef DRIVE_SDC=$(3) DRIVE_LIBERTY="$(4)" \
+    DRIVE_SHARE=$(DRIVE_SHARE) sta -no_init -exit $(HPB_ROOT)/scripts/drive_report.tcl >$(5) 2>&1
+endef
+
+drive-report:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call drive_session,hpb_part,$(DRIVE_PART_SIGNOFF),$(HPB_ROOT)/flow/constraints/hpb_part.sdc,$(BANK_LIBERTY_slow),$(CHECK_DIR)/drive_part.log) || status=1; \
+	grep -q '^drive_report hpb_part: done' $(CHECK_DIR)/drive_part.log || status=1; $(DRIVE_RESULT) $(CHECK_DIR)/drive_part.log; \
+	$(call drive_session,hpb_top,$(DRIVE_TOP_SIGNOFF),$(HPB_ROOT)/flow/constraints/hpb_top.sdc,$(DRIVE_TOP_LIBERTY),$(CHECK_DIR)/drive_top.log) || status=1; \
+	grep -q '^drive_report hpb_top: done' $(CHECK_DIR)/drive_top.log || status=1; $(DRIVE_RESULT) $(CHECK_DIR)/drive_top.log; \
+	exit $$status
+
+# A missing parasitics file must stop the report.
+test-drive-report:
+	@mkdir -p $(CHECK_DIR)/tests/drive
+	@if $(call drive_session,hpb_part,$(CHECK_DIR)/tests/drive,$(HPB_ROOT)/flow/constraints/hpb_part.sdc,$(BANK_LIBERTY_slow),$(CHECK_DIR)/tests/drive_report.log); then \
+	    echo "drive_report passed without its inputs"; exit 1; fi
+	@grep -E 'drive_report: cannot read' $(CHECK_DIR)/tests/drive_report.log
+	@echo "drive_report failed on missing inputs, as expected"
 
 # ================================================================== IR drop
 

@@ -10,7 +10,11 @@
 HANDOFF_DIR ?= $(HPB_ROOT)/build/handoff
 HANDOFF_TMP ?= $(HPB_ROOT)/build/handoff_tmp
 HANDOFF_RUN ?=
-HANDOFF      = $(PYTHON) $(HPB_ROOT)/scripts/handoff.py
+
+# The hand-off SDC serves both grades through CORE_PERIOD. Its own timing
+# sessions judge the specification's grade.
+HANDOFF_PERIOD ?= $(CHECK_PERIOD)
+HANDOFF      = env CORE_PERIOD=$(HANDOFF_PERIOD) $(PYTHON) $(HPB_ROOT)/scripts/handoff.py
 HANDOFF_SDC  = $(PYTHON) $(HPB_ROOT)/scripts/handoff_sdc.py
 HANDOFF_GDS  = $(KLAYOUT_PYTHON) $(HPB_ROOT)/scripts/handoff.py
 
@@ -83,7 +87,7 @@ handoff_interfaces_hpb_top  = clk_core {ev0_valid ev0_data[*] ev1_valid ev1_data
 
 HANDOFF_FIGURES   = $(HPB_ROOT)/flow/scripts/view_figures.tcl
 HANDOFF_TIME_ONCE = $(HPB_ROOT)/scripts/time_once.sdc
-HANDOFF_LIBERTY   = $(PYTHON) $(HPB_ROOT)/scripts/handoff_liberty.py
+HANDOFF_LIBERTY   = env CORE_PERIOD=$(HANDOFF_PERIOD) $(PYTHON) $(HPB_ROOT)/scripts/handoff_liberty.py
 
 handoff_view_role_hpb_part = --liberty $(1)="$(call handoff_liberty_hpb_part,$(1))" --spef $(1)=$(call handoff_spef,hpb_part,$(1))
 handoff_view_role_hpb_top  = --liberty $(1)="$(call handoff_flat_liberty,$(1))" --flat-corner $(1)=$(HANDOFF_CORNER_$(1)) \
@@ -292,7 +296,7 @@ VIEW_OUT     ?= $(HANDOFF_DIR)
 
 # compare_views HANDOFF,WORK,OUT,OPTIONS
 define compare_views
-$(PYTHON) $(HPB_ROOT)/scripts/compare_views.py --handoff $(1) --raw $(VIEW_RAW) --top hpb_top --part hpb_part \
+env CORE_PERIOD=$(HANDOFF_PERIOD) $(PYTHON) $(HPB_ROOT)/scripts/compare_views.py --handoff $(1) --raw $(VIEW_RAW) --top hpb_top --part hpb_part \
     --top-netlist $(handoff_signoff_hpb_top)/layout/final.v --part-netlist $(handoff_signoff_hpb_part)/layout/final.v \
     --instances "$(FLAT_INSTANCES)" --time-once $(HANDOFF_TIME_ONCE) \
     $(foreach role,$(HANDOFF_ROLES),--corner $(role)=$(HANDOFF_CORNER_$(role)) \

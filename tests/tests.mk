@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # tests.mk
-# Scan shift, four-state reset, reset phase and entry gate checks
+# Scan shift, reset, entry gate and bank clear checks
 # ------------------------------------------------------------------
 
 TESTS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -121,3 +121,33 @@ test-gating:
 	@grep -m 1 -E '^MISMATCH .*(not read out|lanes stalled for|frames still pending)' $(GATING_OUT)/frame_end.log || \
 	    { echo "the dropped frame end left no frame unread and no lane stalled"; exit 1; }
 	@echo "gate checks and the frame-end run failed on the broken copies, as expected"
+
+# ================================================================== bank clear
+
+BANK_CLEAR_OUT     := $(TESTS_ROOT)/build/bank_clear
+BANK_CLEAR_SEEDS   ?= 1 2
+BANK_CLEAR_NETLIST ?= $(TESTS_ROOT)/build/hpb_part/6_final.v
+
+.PHONY: bank-clear bank-clear-netlist test-bank-clear
+
+bank-clear:
+	@$(TESTS_ROOT)/tests/bank_clear/bank_clear.sh rtl $(BANK_CLEAR_OUT)/rtl $(BANK_CLEAR_SEEDS)
+
+bank-clear-netlist:
+	@$(TESTS_ROOT)/tests/bank_clear/bank_clear.sh netlist $(BANK_CLEAR_OUT)/netlist $(BANK_CLEAR_NETLIST) $(BANK_CLEAR_SEEDS)
+
+# A histogram whose pair gates ignore the clear must fail, with power-up
+# contents left in word 0 of every bank.
+test-bank-clear:
+	@rm -rf $(BANK_CLEAR_OUT)/broken
+	@python3 $(TESTS_ROOT)/tests/bank_clear/break_enable.py $(TESTS_ROOT)/rtl/hpb_histogram.v $(BANK_CLEAR_OUT)/broken/rtl
+	@if $(TESTS_ROOT)/tests/bank_clear/bank_clear.sh rtl $(BANK_CLEAR_OUT)/broken \
+	        --replace $(BANK_CLEAR_OUT)/broken/rtl/hpb_histogram.v 1 >$(BANK_CLEAR_OUT)/broken.log 2>&1; then \
+	    cat $(BANK_CLEAR_OUT)/broken.log; echo "bank clear passed a histogram whose gates ignore the clear"; exit 1; fi
+	@grep -E '^bank_clear_tb: power-up reset: bank [0-3] word 0 ' $(BANK_CLEAR_OUT)/broken/seed_1.log || \
+	    { tail -20 $(BANK_CLEAR_OUT)/broken.log; echo "the bench did not run"; exit 1; }
+	@grep -E '^BENCH FAIL' $(BANK_CLEAR_OUT)/broken/seed_1.log || { echo "the bench did not report FAIL"; exit 1; }
+	@for bank in 0 1 2 3; do \
+	    grep -qE "^ERROR at .*: power-up reset: bank $$bank word 0 drained as [0-9a-fx]{8}, expected 0{8}$$" \
+	        $(BANK_CLEAR_OUT)/broken/seed_1.log || { echo "no error on bank $$bank word 0"; exit 1; }; done
+	@echo "bank clear failed on the broken histogram, as expected"

@@ -16,7 +16,23 @@ if {[info exists ::SIGNOFF_MODE]} {
 
 # ================================================================== clk_core
 
-set core_period [expr {$hpb_mode eq "shift" ? 40.0 : 8.47}]
+# The one layout is signed off at two grades of clk_core, 118 MHz (8.47 ns)
+# and 125 MHz (8.00 ns). Each sign-off configuration gives its grade's
+# period in CORE_PERIOD; the flow builds the layout for the faster grade.
+# Every figure below that follows the period is derived from it.
+if {[info exists ::CORE_PERIOD]} {
+    set grade_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set grade_period $::env(CORE_PERIOD)
+} elseif {$hpb_mode eq "flow"} {
+    set grade_period 8.00
+} else {
+    error "hpb_top.sdc: CORE_PERIOD is not set for mode $hpb_mode"
+}
+if {![string is double -strict $grade_period] || $grade_period <= 0.0} {
+    error "hpb_top.sdc: CORE_PERIOD '$grade_period' is not a period in ns"
+}
+set core_period [expr {$hpb_mode eq "shift" ? 40.0 : double($grade_period)}]
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
@@ -24,7 +40,8 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
 
 # ================================================================== clk_rd
 
-set rd_period [expr {$hpb_mode eq "shift" ? 40.0 : 10.0}]
+set rd_func_period 10.0
+set rd_period [expr {$hpb_mode eq "shift" ? 40.0 : $rd_func_period}]
 
 create_clock -name clk_rd -period $rd_period [get_ports clk_rd]
 set_clock_uncertainty -setup 0.30 [get_clocks clk_rd]
@@ -37,7 +54,7 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_rd]
 # each into a two-flop synchronizer. Bound each such path to the shorter
 # period, so that a pointer settles within one cycle of its reader, and
 # drop its hold check, which has no meaning between unrelated clocks.
-set crossing_bound 8.47
+set crossing_bound [expr {min(double($grade_period), $rd_func_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_rd] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rd]
@@ -48,6 +65,16 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -late  1.05 -net_delay
+
+# Data-net transition
+# The library's delay tables are characterised for input transitions up to
+# 2.51 ns, with their last points at 0.64, 1.26 and 2.51 ns, and the bank
+# SRAMs' inputs up to 1.0 ns. Every net is held to an eighth of the
+# functional period, at most 1.0 ns, at every corner, so that no net runs
+# beyond the SRAMs' range or into the tables' sparse end (1.0 ns at both
+# grades). The clock network's own, tighter limit is the specification's.
+set data_transition [expr {min(0.125 * double($grade_period), 1.0)}]
+set_max_transition $data_transition [current_design]
 
 # ================================================================== test mode
 
@@ -122,6 +149,6 @@ set_input_delay  {*}$rd_outside   -min 0.0                          [get_ports {
 # them. Bound the wire from each pin to those flops so that assertion
 # reaches both domains within one clk_core period, and drop the hold
 # (removal) check, which has no meaning for an unclocked input.
-set reset_bound 8.47
+set reset_bound [expr {double($grade_period)}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_rd_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_rd_n}]

@@ -6,6 +6,11 @@
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Each bank's SRAM clock leads the clock of its read-data capture registers
+# by this much at the slow corner, so that the read path meets the 8.00 ns
+# grade (specification, section 2.4).
+set bank_clock_lead 0.72
+
 # Loads a database that holds the clock tree. The port budgets count from
 # the tree's mean arrival, so the constraints are read a second time once
 # the clock is propagated and the wires are estimated.

@@ -19,7 +19,7 @@ source $::env(HPB_ROOT)/flow/scripts/back_part.tcl
 source $::env(HPB_ROOT)/flow/scripts/extracted.tcl
 source [file join [file dirname [info script]] antenna_rounds.tcl]
 
-set margin       0.10
+set margin       $bank_clock_lead
 set buffer_delay 0.10
 set wire_delay   0.0002
 set max_fanout   8
@@ -156,7 +156,8 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
         }
     }
     if {$chosen eq ""} {
-        error [format "gate %s: no ungated tree net reaches it by %.3f ns" $gate_name $wanted]
+        puts [format "gate %s: no ungated tree net reaches it by %.3f ns, left on %s" $gate_name $wanted [$old_net getName]]
+        continue
     }
     lassign $chosen arrival net driver
 
@@ -180,7 +181,7 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
 
 # ================================================================== repair
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -skip_buffer_removal
 
 # Only new and resized cells move

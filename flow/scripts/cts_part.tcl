@@ -46,8 +46,9 @@ report_clock_summary "built, placement parasitics"
 # The tree builder balances the gates' CLK pins against the registers, so an
 # SRAM behind a gate is clocked a gate and a subtree later than the registers
 # that capture its read data, which eats the read path's margin. Each such
-# gate is moved onto the register tree's net that clocks the SRAM 0.1 ns
-# ahead of its earliest capture register, and the delay buffers that fed it
+# gate is moved onto the register tree's net that clocks the SRAM by the
+# bank clock lead ahead of its earliest capture register, or onto the
+# earliest net where none is that early, and the delay buffers that fed it
 # are removed.
 proc late_arrival {pin} {
     get_property $pin arrival_max_rise
@@ -99,21 +100,28 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
         set latest [expr {max($latest, [late_arrival [get_pins [get_full_name $macro]/B_CLK]])}]
     }
     set clock_pin [get_pins $gate_name/CLK]
-    set wanted [expr {[late_arrival $clock_pin] - ($latest - $target + 0.1)}]
+    set wanted [expr {[late_arrival $clock_pin] - ($latest - $target + $bank_clock_lead)}]
 
     # Latest tree net that is early enough, allowing 0.1 ns for the new wire
     set best ""
     set best_arrival -1.0
+    set earliest ""
+    set earliest_arrival 1e9
     foreach driver $tree_drivers {
         set arrival [late_arrival $driver]
         if {$arrival <= $wanted - 0.1 && $arrival > $best_arrival} {
             set best $driver
             set best_arrival $arrival
         }
+        if {$arrival < $earliest_arrival} {
+            set earliest $driver
+            set earliest_arrival $arrival
+        }
     }
     if {$best eq ""} {
-        puts "gate $gate_name: no tree net early enough"
-        continue
+        puts [format "gate %s: no tree net by %.3f ns, earliest taken" $gate_name [expr {$wanted - 0.1}]]
+        set best $earliest
+        set best_arrival $earliest_arrival
     }
 
     set gate_iterm [sta::sta_to_db_pin $clock_pin]

@@ -205,7 +205,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint -skip_buffer_removal
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -match_cell_footprint -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -skip_buffer_removal
 global_route -start_incremental
 detailed_placement

@@ -11,12 +11,15 @@ report_timing_summary "tree, before repair"
 
 # ================================================================== repair
 
-repair_design -match_cell_footprint
+repair_design
 estimate_parasitics -placement
 
-# Setup first at the slow corner, then hold at both corners. The hold
-# margin covers the few tens of ps that routing and extraction take away.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+# Setup first at the slow corner, then hold at both corners. Setup is
+# repaired 0.25 ns past zero, and cells may change footprint here ahead of
+# legalization, so that near-critical paths do not keep drive-1 cells and
+# slow edges. The hold margin covers the few tens of ps that routing and
+# extraction take away.
+repair_timing -setup -setup_margin 0.25 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint
 
 # ================================================================== legalize

@@ -11,12 +11,13 @@ report_timing_summary "tree, before repair"
 
 # ================================================================== repair
 
-repair_design -match_cell_footprint
+repair_design
 estimate_parasitics -placement
 
-# Setup at the slow corner first, then hold at both corners. The hold
-# margin covers what routing and extraction take away.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+# Setup at the slow corner first, then hold at both corners. Setup is
+# repaired 0.25 ns past zero, with cells free to change footprint ahead of
+# legalization. The hold margin covers what routing and extraction take away.
+repair_timing -setup -setup_margin 0.25 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint
 
 # ================================================================== table input hold

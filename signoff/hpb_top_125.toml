@@ -1,0 +1,34 @@
+# ------------------------------------------------------------------
+# hpb_top_125.toml
+# Sign-off configuration of the top level, 125 MHz grade (clk_core 8.00 ns),
+# on the same layout as the 118 MHz grade
+# ------------------------------------------------------------------
+
+include = ["signoff/hpb_top.limits.toml", "signoff/hpb_top.common.toml"]
+
+# ---------------------------------------------------------------- partition
+# The hardened partition, by the views of its own flow, signed off by its
+# 125 MHz configuration
+[[macro]]
+name = "hpb_part"
+lef  = "build/hpb_part/views/hpb_part.lef"
+lib  = { slow = "build/hpb_part/views/hpb_part_slow.lib", typical = "build/hpb_part/views/hpb_part_typ.lib", fast = "build/hpb_part/views/hpb_part_fast.lib" }
+gds  = "build/hpb_part/6_final.gds"
+report = "build/signoff/hpb_part_125.*/report.json"
+
+# ---------------------------------------------------------------- modes
+# One SDC serves both grades; CORE_PERIOD gives this grade's clk_core period
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/hpb_top.sdc"]
+vars = { CORE_PERIOD = "8.00" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/hpb_top.sdc"]
+vars = { CORE_PERIOD = "8.00" }
+
+# ---------------------------------------------------------------- grade
+[[goal]]
+figure = "period_ns"
+max    = 8.00
