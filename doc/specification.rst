@@ -762,3 +762,154 @@ TopMetal2 spacing                 5 um beside lines wider than 5 um
 Scan shift simulation             every chain shifts a pattern end to end
 Four-state reset simulation       no control output unknown after reset
 ================================  ==============================================
+
+14. Speed grades
+================
+
+The block is built once and signed off at two grades of ``clk_core``, on
+the same layout, outline, pins and macro placement. The 118 MHz grade is
+the one given in section 4. The 125 MHz grade is faster and keeps every
+other clock figure: setup uncertainty 250 ps, hold uncertainty 50 ps, the
+5% derate, ``clk_rd`` at 100 MHz and scan shift at 25 MHz. The grades are
+given in the table below.
+
+=========  ============  ====================  ============================
+Grade      ``clk_core``  Configurations        Power goals
+=========  ============  ====================  ============================
+118 MHz    8.47 ns       ``hpb_part``,         section 12.1, at 118 MHz
+                         ``hpb_top``
+125 MHz    8.00 ns       ``hpb_part_125``,     none, reported at 125 MHz
+                         ``hpb_top_125``
+=========  ============  ====================  ============================
+
+The layout is built against 8.00 ns, and every repair stage of the flow
+uses that period. Setup is repaired 0.25 ns past zero on the clock tree and
+0.15 ns past zero on the routed layout, so that near-critical paths keep no
+drive-1 cells and slow edges.
+
+14.1 Constraints
+----------------
+
+One SDC for each level serves both grades. Sign-off gives the grade's
+period in the variable ``CORE_PERIOD``, and the flow, which runs without
+a mode, uses 8.00 ns. Every figure that follows the period is derived from
+it, as given in the table below. The neighbours' figures are absolute, so
+the lanes keep 3.4 ns outside and the readout 4.5 ns at both grades.
+
+=========================================  ===================  ========  ========
+Figure                                     Rule                 118 MHz   125 MHz
+=========================================  ===================  ========  ========
+Partition port budget outside              60% of the period    5.08 ns   4.80 ns
+Partition port budget inside               40% of the period    3.39 ns   3.20 ns
+Scan port delays in func, top              25% of the period    2.12 ns   2.00 ns
+Crossing bound between the clocks          shorter period       8.47 ns   8.00 ns
+Reset assertion bound                      ``clk_core`` period  8.47 ns   8.00 ns
+Lanes outside                              absolute             3.4 ns    3.4 ns
+Readout outside                            absolute             4.5 ns    4.5 ns
+Data-net transition, every corner          section 14.2         1.0 ns    1.0 ns
+=========================================  ===================  ========  ========
+
+14.2 Data-net transition
+------------------------
+
+The standard cells are characterised for input transitions up to 2.51 ns,
+with table points at 0.64, 1.26 and 2.51 ns, and the bank SRAMs' inputs up
+to 1.0 ns. Every net is held to an eighth of the ``clk_core`` period, and to
+at most 1.0 ns, at every corner and mode. That is 1.0 ns at both grades,
+which keeps every input within the SRAMs' range and away from the sparse
+end of the cells' tables. Both SDCs set it on the design, so that sign-off
+checks it on every net and the repair stages hold nets to it. The clock
+network keeps its own, tighter limits (section 4.2).
+
+14.3 Bank clock lead
+--------------------
+
+The read path from a bank's SRAM clock to its read-data capture registers
+is a macro arc that repair cannot shorten, so it sets the grade. It is
+closed by useful skew. Each pair's gate is fed from an earlier net of the
+ungated tree, so that the SRAM clock leads the earliest capture register's
+clock, while the register tree keeps its insertion.
+
+The lead is derived from the first clock tree built against 8.00 ns, with
+the release 1.2 rule of 0.1 ns, timed at the slow corner with the 5%
+derate on estimated wires. There the SRAM read access was 7.09 ns, and the
+tightest bank (pair 1, bank 0) had a lead of 0.385 ns and a read slack of
++0.205 ns. The release 1.2 layout, timed at 8.00 ns, lost 0.435 ns on the
+same path between its clock tree stage (-0.012 ns) and sign-off
+(-0.447 ns), to routing, extraction and the buffers beside the SRAM's
+output pins. A sign-off slack of 0.1 ns therefore needs a tree-stage slack
+of 0.535 ns, which is 0.33 ns more than was measured, so the lead must be
+at least 0.385 + 0.33 = 0.72 ns. The flow builds every bank's lead to
+0.72 ns at the slow corner, or to the earliest net of the ungated tree where
+none is that early.
+
+Moving a bank earlier costs every path into it the lead, and lowers its
+hold need by the same amount. The paths into the banks are the read address
+and enables on port B, and the write address, enables and data on port A,
+with the drain and clear controls that select them. Each is listed with its
+slack in the release record, and the hold delay cells on them are left to
+the repair, which removes none but adds fewer.
+
+14.4 Registered bank gate enables
+---------------------------------
+
+Each bank pair's gate enable is registered one cycle ahead, beside the
+gate, because a combinational enable from ``drain_pair`` missed the gate's
+early clock by 0.45 ns at 8.00 ns. The register is loaded with the union of
+the accesses that the next cycle may make to the pair, as given in the
+table below, so it may open the gate in a cycle without an access, which
+the SRAM ignores, but never closes it in a cycle with one.
+
+=====================  ==============================================================
+Access in the next     Predicted from
+cycle
+=====================  ==============================================================
+Bin read on port B     A coincidence leaving the M3 stage with the pair's parity,
+                       in the tile or not
+Write-back on port A   The update in E2 with the pair's parity
+Drain read on port B   A drain read issued this cycle, and not the drop count, on
+                       the pair that drains next
+Zero write on port A   A drain read this cycle on the pair, or the clear
+=====================  ==============================================================
+
+The enable registers reset to 1, open, because the 512-cycle clear starts
+at the release of ``rst_core_n`` with nothing earlier to predict it. In
+this design the clear's first write reaches port A two edges after the
+release, by which time the register has already been loaded from the
+clear, so the reset value opens only edges without an access. A directed
+testbench (``make bank-clear``) starts from random contents in every word of
+every bank and checks that all 1,025 words of both pairs drain as 0 after a
+reset and after a ``clk_core`` reset in mid-drain, on the RTL and on the
+final partition netlist (``make bank-clear-netlist``). It fails on a
+histogram whose gate enables leave out the clear.
+
+14.5 RTL changes
+----------------
+
+The RTL changes of the 125 MHz grade are listed in the table below, each
+with the timing report at 8.00 ns that gave its reason. None changes the
+behaviour or cycle count at any port, the scan chains or the partition
+boundary.
+
+=================================  ==============================================  ===================================
+Change                             Reason, slow corner at 8.00 ns                  Module
+=================================  ==============================================  ===================================
+Bank pair gate enable registered   ``drain_pair`` to pair 0 gate enable,           ``hpb_histogram``,
+a cycle ahead (section 14.4)       -0.453 ns                                       ``hpb_placement_t``
+Skid entries loaded whenever free  ``ev0_valid`` to 164 skid entry bits,           ``hpb_slice``
+and ready, pushed or not           -0.257 ns
+Split and frame-end flags decoded  Skid read pointer to ``slot_outside1``,         ``hpb_intake``
+ahead of the skid and stored in    -0.379 ns, and to ``in_ready``, the slot
+its header                         flags, ``parity`` and the count
+Copy of the skid read pointer for  Same paths, the pointer selecting all 130       ``hpb_slice``
+the 17 header bits                 bits
+Two copies of the dispatch read    Dispatch read pointer to the queue entry        ``hpb_dispatch``
+pointer for the entry data         gate enables, -0.165 ns, selecting a 108-bit
+                                   head
+=================================  ==============================================  ===================================
+
+Each slack is from the release 1.2 layout timed at 8.00 ns. A skid entry is
+read only after the push that counts it, so loading the free entry in a
+ready cycle without a push changes no output. Each pointer copy resets,
+clears and advances with the pointer that it copies and is equal to it in
+every cycle. It advances from its own value, so synthesis keeps it apart.

@@ -48,6 +48,8 @@ module hpb_dispatch #(
 
     reg [POINTER_BITS-1:0] write_pointer;
     reg [POINTER_BITS-1:0] read_pointer;
+    reg [POINTER_BITS-1:0] data_pointer_a;
+    reg [POINTER_BITS-1:0] data_pointer_b;
     reg [POINTER_BITS:0]   count;
     reg                    done_a;
     reg                    done_b;
@@ -58,14 +60,16 @@ module hpb_dispatch #(
         end
     end
 
-    wire [107:0] head = slot_store[read_pointer];
-    wire         head_valid = (count != {(POINTER_BITS + 1){1'b0}});
+    wire head_valid = (count != {(POINTER_BITS + 1){1'b0}});
 
-    wire [3:0] head_target_a = head[53:50];
-    wire [3:0] head_target_b = head[107:104];
+    // The head is read through three copies of the read pointer: one for
+    // the targets, which decide the queue writes and their clock gates in
+    // the same cycle, and one for each entry's data.
+    wire [3:0] head_target_a = slot_store[read_pointer][53:50];
+    wire [3:0] head_target_b = slot_store[read_pointer][107:104];
 
-    assign head_entry_a = head[49:0];
-    assign head_entry_b = head[103:54];
+    assign head_entry_a = slot_store[data_pointer_a][49:0];
+    assign head_entry_b = slot_store[data_pointer_b][103:54];
 
     // ============================================================
     // Write selection
@@ -100,20 +104,29 @@ module hpb_dispatch #(
     wire [POINTER_BITS-1:0] write_pointer_inc = (write_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
     wire [POINTER_BITS-1:0] read_pointer_inc  = (read_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
 
+    // Each copy advances from its own value, so synthesis cannot merge it
+    // with read_pointer.
+    wire [POINTER_BITS-1:0] data_pointer_a_inc = (data_pointer_a == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : data_pointer_a + 1'b1;
+    wire [POINTER_BITS-1:0] data_pointer_b_inc = (data_pointer_b == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : data_pointer_b + 1'b1;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= {POINTER_BITS{1'b0}};
-            read_pointer  <= {POINTER_BITS{1'b0}};
-            count         <= {(POINTER_BITS + 1){1'b0}};
-            done_a        <= 1'b0;
-            done_b        <= 1'b0;
-            credit_pop    <= 1'b0;
+            write_pointer  <= {POINTER_BITS{1'b0}};
+            read_pointer   <= {POINTER_BITS{1'b0}};
+            data_pointer_a <= {POINTER_BITS{1'b0}};
+            data_pointer_b <= {POINTER_BITS{1'b0}};
+            count          <= {(POINTER_BITS + 1){1'b0}};
+            done_a         <= 1'b0;
+            done_b         <= 1'b0;
+            credit_pop     <= 1'b0;
         end else begin
             if (entry_valid) begin
                 write_pointer <= write_pointer_inc;
             end
             if (pop) begin
-                read_pointer <= read_pointer_inc;
+                read_pointer   <= read_pointer_inc;
+                data_pointer_a <= data_pointer_a_inc;
+                data_pointer_b <= data_pointer_b_inc;
             end
             count      <= count + {{POINTER_BITS{1'b0}}, entry_valid} - {{POINTER_BITS{1'b0}}, pop};
             done_a     <= ~pop & (done_a | go_a);

@@ -64,12 +64,22 @@ module hpb_intake #(
     // Port-cycle skid buffer
     // ============================================================
 
+    // The split and frame-end decodes are made on the lane words and stored
+    // in the header of each port cycle, which keeps them off the path from
+    // the skid's read pointer to issue.
+    wire config_in0 = (ev0_data[63:62] == 2'd1);
+    wire config_in1 = (ev1_data[63:62] == 2'd1);
+    wire split_in   = ev0_valid & ev1_valid & (config_in0 | config_in1);
+    wire end_in0    = config_in0 & (ev0_data[61:58] == 4'd5);
+    wire end_in1    = config_in1 & (ev1_data[61:58] == 4'd5);
+
     wire         head_valid;
-    wire [129:0] head;
+    wire [132:0] head;
     wire         head_pop;
 
     hpb_slice #(
-        .WIDTH (130)
+        .WIDTH        (133),
+        .HEADER_WIDTH (17)
     ) u_skid (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -77,16 +87,23 @@ module hpb_intake #(
         .allow     (lanes_open),
         .in_valid  (ev0_valid | ev1_valid),
         .in_ready  (ev_ready),
-        .in_data   ({ev1_valid, ev1_data, ev0_valid, ev0_data}),
+        .in_data   ({split_in, end_in1, end_in0,
+                     ev1_valid, ev1_data[63:58], ev0_valid, ev0_data[63:58],
+                     ev1_data[57:0], ev0_data[57:0]}),
         .out_valid (head_valid),
         .out_ready (head_pop),
         .out_data  (head)
     );
 
-    wire        lane0_valid = head[64];
-    wire [63:0] lane0_word  = head[63:0];
-    wire        lane1_valid = head[129];
-    wire [63:0] lane1_word  = head[128:65];
+    // Header fields
+    wire split       = head[132];
+    wire lane1_end   = head[131];
+    wire lane0_end   = head[130];
+    wire lane1_valid = head[129];
+    wire lane0_valid = head[122];
+
+    wire [63:0] lane1_word = {head[128:123], head[115:58]};
+    wire [63:0] lane0_word = {head[121:116], head[57:0]};
 
     // ============================================================
     // Slot selection
@@ -95,9 +112,6 @@ module hpb_intake #(
     // A port cycle with a configuration word is issued as two slots,
     // lane 0 first. Single words always travel in position 0.
     reg second_half;
-
-    wire split = lane0_valid & lane1_valid &
-                 ((lane0_word[63:62] == 2'd1) | (lane1_word[63:62] == 2'd1));
 
     wire        use_lane1 = (split & second_half) | ~lane0_valid;
     wire [63:0] word0     = use_lane1 ? lane1_word : lane0_word;
@@ -109,7 +123,7 @@ module hpb_intake #(
 
     wire is_config0 = (kind0 == 2'd1);
     wire is_start   = is_config0 & (code0 == 4'd4);
-    wire is_end     = is_config0 & (code0 == 4'd5);
+    wire is_end     = use_lane1 ? lane1_end : lane0_end;
 
     // ============================================================
     // Issue

@@ -21,13 +21,13 @@ BANK_SRAM   = RM_IHPSG13_2P_512x32_c2_bm_bist
 .PHONY: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 .PHONY: own-checks test-own-checks test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing
 .PHONY: test-bank-clock excerpts test-excerpts antenna-margin test-antenna-margin clock-spread test-clock-spread
-.PHONY: clock-slew test-clock-slew flat-timing-125 drive-report test-drive-report
+.PHONY: clock-slew test-clock-slew flat-timing-125 drive-report test-drive-report sram-inputs test-sram-inputs
 
 own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock \
     clock-spread clock-slew antenna-margin
 
 test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock \
-    test-clock-spread test-clock-slew test-excerpts test-antenna-margin test-compare-views test-drive-report
+    test-clock-spread test-clock-slew test-excerpts test-antenna-margin test-compare-views test-drive-report test-sram-inputs
 
 # ================================================================== inputs
 
@@ -270,6 +270,24 @@ test-drive-report:
 	    echo "drive_report passed without its inputs"; exit 1; fi
 	@grep -E 'drive_report: cannot read' $(CHECK_DIR)/tests/drive_report.log
 	@echo "drive_report failed on missing inputs, as expected"
+
+# ================================================================== bank SRAM paths
+
+# Worst setup (slow) and hold (fast) slack of every bank pin group and of the
+# read-data capture registers, from the sign-off runs of both grades.
+SRAM_INPUTS = $(PYTHON) $(HPB_ROOT)/scripts/sram_inputs.py
+
+sram-inputs:
+	@$(SRAM_INPUTS) --signoff $(HPB_ROOT)/build/signoff/hpb_part_125.full
+	@$(SRAM_INPUTS) --signoff $(PART_SIGNOFF)
+
+# A run folder without timing tables must stop the listing.
+test-sram-inputs:
+	@mkdir -p $(CHECK_DIR)/tests/sram_inputs
+	@if $(SRAM_INPUTS) --signoff $(CHECK_DIR)/tests/sram_inputs >$(CHECK_DIR)/tests/sram_inputs.log 2>&1; then \
+	    echo "sram_inputs passed without timing tables"; exit 1; fi
+	@grep -E '^sram_inputs: .*sta.tsv is missing$$' $(CHECK_DIR)/tests/sram_inputs.log
+	@echo "sram_inputs failed on a run folder without timing tables, as expected"
 
 # ================================================================== IR drop
 

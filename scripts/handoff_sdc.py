@@ -314,8 +314,9 @@ def generate(source_text, source_name, level, mode, arrivals, early, late, origi
         "",
         f"# Written by scripts/handoff_sdc.py from {source_name},",
         f"# {origin}.",
-        "# Set hpb_corner to slow, typ or fast before this file is read, and",
-        "# propagate the clocks after it, as sign-off does.",
+        "# Set hpb_corner to slow, typ or fast and CORE_PERIOD to the clk_core",
+        "# period of the grade (8.47 ns at 118 MHz, 8.00 ns at 125 MHz) before",
+        "# this file is read, and propagate the clocks after it, as sign-off does.",
     ]
     if views:
         head += ["# Time the block with the Liberty views of this mode:"]

@@ -22,3 +22,8 @@ vars = { CORE_PERIOD = "8.00" }
 [[goal]]
 figure = "period_ns"
 max    = 8.00
+
+# ---------------------------------------------------------------- power
+# The workload runs clk_core at this grade's period
+[power]
+workload = "test=workload +period_ns=8.00"

@@ -3,15 +3,14 @@
 # Bank clocks ahead of their capture registers
 # ------------------------------------------------------------------
 
-# No bank's SRAM clock may arrive later than the clock of its read-data
-# capture registers. At the tree stage pair 0's clock gate found no net of
-# the register tree early enough, and the routed banks came 0.05 to 0.08 ns
-# late. Here each gate whose banks miss the rule by the extracted layout is
-# fed from an earlier net of the ungated tree through a new buffer beside
-# that net's driver. Tying the gate to the net itself put its long wire on
-# the register tree's root, which moved every register 0.15 ns later.
-# The earlier gate clock leaves the gate's enable 0.17 ns short at the slow
-# corner, which resizing alone did not recover, so setup is repaired here
+# Each bank's SRAM clock must lead the clock of its read-data capture
+# registers by the bank clock lead. Each gate whose banks fall short on the
+# extracted layout is fed from an earlier net of the ungated tree through a
+# new buffer beside that net's driver, where the new net, buffer and wire
+# clock the gate at least 0.1 ns earlier than its own net does. Tying the
+# gate to the net itself put its long wire on the register tree's root,
+# which moved every register 0.15 ns later, and a move onto the root's far
+# end once clocked a pair 0.05 ns later than before. Setup is repaired here
 # with buffering allowed before the changed nets are routed again.
 
 source $::env(HPB_ROOT)/flow/scripts/setup.tcl
@@ -20,7 +19,8 @@ source $::env(HPB_ROOT)/flow/scripts/extracted.tcl
 source [file join [file dirname [info script]] antenna_rounds.tcl]
 
 set margin       $bank_clock_lead
-set buffer_delay 0.10
+set buffer_delay 0.20
+set least_gain   0.10
 set wire_delay   0.0002
 set max_fanout   8
 
@@ -149,7 +149,9 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
         if {$net eq $old_net} continue
         lassign [$driver getLocation] driver_x driver_y
         set distance [expr {(abs($driver_x - $gate_x) + abs($driver_y - $gate_y)) / double($dbu)}]
-        if {$arrival + $buffer_delay + $distance * $wire_delay > $wanted} continue
+        set estimate [expr {$arrival + $buffer_delay + $distance * $wire_delay}]
+        if {$estimate > $wanted} continue
+        if {[late_arrival [get_pins $gate_name/CLK]] - $estimate < $least_gain} continue
         if {$arrival > $chosen_arrival} {
             set chosen $candidate
             set chosen_arrival $arrival

@@ -28,7 +28,7 @@ proc eco_repair {drc_report maze_log port_buffers} {
         buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
     }
     repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
-    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -match_cell_footprint -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.25 -repair_tns 100 -match_cell_footprint -skip_buffer_removal
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -skip_buffer_removal
     # Only new and resized cells move, so that few routed nets are touched
     set locked {}
