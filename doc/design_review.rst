@@ -312,3 +312,55 @@ unit tests and directed case by ``make test``.
        without gate area (``make test-antenna-margin``), and sign-off
        ``drc`` item ``own/antenna`` on the merged top GDS, in runs SO5
        (11 partition and 15 top nets above 90%) and SO7 (none).
+   * - DR-19
+     - medium
+     - The SRAM clock lead was sized from the read path's release 1.1
+       slack (+0.096 ns), but release 1.2 changed the SRAM clock slew on
+       which the access depends, and its only signed-off bound was the
+       partition's worst +0.017 ns. At 8.00 ns the release 1.2 layout
+       misses the read path by 0.447 ns.
+     - The lead is derived from the first clock tree built at 8.00 ns,
+       with the 5% derate and a 0.1 ns margin, as 0.72 ns (specification,
+       section 14.3), and the flow builds the bank clocks towards it.
+     - Sign-off setup at slow in ``hpb_part_125`` on the read-data capture
+       registers (``make sram-inputs``), and the leads at every corner
+       from ``make bank-clock``, in runs S17 and W14.
+   * - DR-20
+     - medium
+     - Paying the lead by delaying registers fails a kept target: the
+       capture and write-data registers would spread the register clocks
+       past 0.5 ns, the capture registers alone would take the time from
+       the E3 increment, and the whole tree would use more than the
+       insertion reserve. Moving the banks earlier instead costs every
+       SRAM input path the lead.
+     - The lead is built on the SRAM side: each pair's gate is fed from an
+       earlier net of the ungated tree, and the register tree keeps its
+       insertion. Every SRAM input path is listed with its slack, and
+       none fell short, so no source was duplicated.
+     - ``make sram-inputs`` at both grades, sign-off setup and hold at both
+       grades, ``make clock-spread`` and the hold-buffer share, in runs
+       S16, S17 and W14.
+   * - DR-21
+     - medium
+     - A bank gate enable registered a cycle early could be wrong in the
+       first cycle after ``rst_core_n`` is released, because the 512-cycle
+       clear starts there with nothing to predict it. An enable that reset
+       closed there would lose the clear of word 0 in every bank.
+     - The registered enables reset open (specification, section 14.4).
+       In this design the clear's first write comes two edges after the
+       release, when the register has already been loaded from the clear,
+       so the reset value opens only edges without an access.
+     - ``make bank-clear`` on the RTL and ``make bank-clear-netlist`` on the
+       final partition netlist, from random SRAM contents, after a reset
+       and after a reset in mid-drain, which fails on enables that leave
+       out the clear (``make test-bank-clear``), in run W14. The test
+       cannot tell a reset value of 0 from 1.
+   * - DR-22
+     - low
+     - The planned power recovery, gating the readout FIFO entries if the
+       top's clock goal at 118 MHz were missed, is an RTL change with a
+       power report as its reason, which the freeze rule (timing reports
+       only) did not allow.
+     - The freeze is lifted also for the readout FIFO's entry gating, if
+       the 1.3 power figure calls for it.
+     - Sign-off ``clock_power_mw`` at ``hpb_top`` in run S18.

@@ -832,30 +832,42 @@ clock, while the register tree keeps its insertion.
 
 The lead is derived from the first clock tree built against 8.00 ns, with
 the release 1.2 rule of 0.1 ns, timed at the slow corner with the 5%
-derate on estimated wires. There the SRAM read access was 7.09 ns, and the
-tightest bank (pair 1, bank 0) had a lead of 0.385 ns and a read slack of
-+0.205 ns. The release 1.2 layout, timed at 8.00 ns, lost 0.435 ns on the
-same path between its clock tree stage (-0.012 ns) and sign-off
-(-0.447 ns), to routing, extraction and the buffers beside the SRAM's
-output pins. A sign-off slack of 0.1 ns therefore needs a tree-stage slack
+derate on estimated wires (run X9, ``make bank-paths``). There the SRAM
+read access was 7.09 ns, and the tightest bank (pair 1, bank 0) had a lead
+of 0.385 ns and a read slack of +0.205 ns. The release 1.2 layout, timed at
+8.00 ns, lost 0.435 ns on the same path between its clock tree stage
+(-0.012 ns) and sign-off (-0.447 ns), to routing, extraction and the
+buffers beside the SRAM's output pins (runs X10 and X8). A sign-off slack of 0.1 ns therefore needs a tree-stage slack
 of 0.535 ns, which is 0.33 ns more than was measured, so the lead must be
-at least 0.385 + 0.33 = 0.72 ns. The flow builds every bank's lead to
-0.72 ns at the slow corner, or to the earliest net of the ungated tree where
-none is that early.
+at least 0.385 + 0.33 = 0.72 ns.
+
+The flow moves each pair's gate towards that lead twice: at the tree stage
+onto the earliest net of the register tree that is early enough, and on
+the routed layout onto an earlier net through a new buffer, where that
+clocks the gate at least 0.1 ns earlier. Pair 0's gate reaches the lead.
+Pair 1's gate, on the far end of the register trunk, has no earlier net
+that gains it 0.1 ns, and a move onto the trunk's root once clocked it
+later, so it stays with a lead of 0.55 ns on bank 0 at the slow corner
+(``make bank-clock``, run W14). Its read path keeps +0.24 ns at 8.00 ns in
+sign-off (run S17), above the 0.1 ns margin, so the derivation's allowance for routing was larger than the
+loss on this layout.
 
 Moving a bank earlier costs every path into it the lead, and lowers its
 hold need by the same amount. The paths into the banks are the read address
 and enables on port B, and the write address, enables and data on port A,
-with the drain and clear controls that select them. Each is listed with its
-slack in the release record, and the hold delay cells on them are left to
-the repair, which removes none but adds fewer.
+with the drain and clear controls that select them. Each is listed with
+its slack by ``make sram-inputs``, at both grades, and none falls short of
+the lead, so no source is duplicated. The layout of the 125 MHz grade is
+built afresh, so the hold repair sizes its delay cells to the smaller hold
+need from the start: the partition's hold and delay cells take 1.66% of
+its cell area (1.94% in release 1.2, ``make hold-share-part``, run W14).
 
 14.4 Registered bank gate enables
 ---------------------------------
 
 Each bank pair's gate enable is registered one cycle ahead, beside the
 gate, because a combinational enable from ``drain_pair`` missed the gate's
-early clock by 0.45 ns at 8.00 ns. The register is loaded with the union of
+early clock by 0.45 ns at 8.00 ns (run X8). The register is loaded with the union of
 the accesses that the next cycle may make to the pair, as given in the
 table below, so it may open the gate in a cycle without an access, which
 the SRAM ignores, but never closes it in a cycle with one.
@@ -908,7 +920,7 @@ pointer for the entry data         gate enables, -0.165 ns, selecting a 108-bit
                                    head
 =================================  ==============================================  ===================================
 
-Each slack is from the release 1.2 layout timed at 8.00 ns. A skid entry is
+Each slack is from the release 1.2 layouts timed at 8.00 ns (run X8). A skid entry is
 read only after the push that counts it, so loading the free entry in a
 ready cycle without a push changes no output. Each pointer copy resets,
 clears and advances with the pointer that it copies and is equal to it in

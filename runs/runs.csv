@@ -94,3 +94,12 @@ SO6,both,make signoff (stopped),4652be0,0.017,,0.075,0,0,,"make signoff from a c
 W13,both,own checks and hand-off,7239122,0.017,,0.055,,,,"the make signoff steps after signoff-top, on the working build of S14 and S15: every step passed; clock-spread 0.391 ns; antenna-margin 0 nets above 90% (worst 177.94 and 178.12 of 200); flat setup +0.017 ns, hold +0.055 ns; insertion 2.980 to 4.378 ns; bank lead 0.108 ns or more; make handoff first stopped on 4652be0 at the top's scan_out[10] (corrections 0.53 ps apart, bound 0.5 ps), then passed on 7239122; make compare-views PASS at both conditions, at most 1 ps optimistic"
 C12,both,test (CI),7239122,,,,,,,"clean-checkout CI run, empty HOME, 10 min 23 s: every step passed (rc 0)"
 SO7,both,make signoff (release 1.2),7239122,0.017,,0.055,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 8 sign-off cores, 159 min 49 s: every step passed; signoff run --release SIGNOFF PASS at hpb_part (30 checks) and hpb_top (31), record agreeing with S14, S15; block 111.62 mW, partition clock 4.30 mW, top clock 11.16 mW; clock-spread 0.391 ns; antenna-margin 0 nets above 90% at both levels; make handoff and make compare-views pass (at most 1 ps optimistic); netlists and DEF equal to S14, S15, W13"
+X8,both,timing at 8.00 ns (release 1.2 layouts),502f73f (SDC),-0.453,,,,,,"signoff run hpb_part_125 and hpb_top_125 --only timing on the release 1.2 working build (layouts of 7239122) with the SDC of 502f73f: partition -0.453 ns (drain_pair to the pair 0 gate enable), read path -0.447 ns (pair 1 bank 0), 46 endpoints; top -0.379 ns (skid read pointer to slot_outside1), -0.257 ns (ev0_valid to 97 skid entry bits), -0.165 ns (dispatch read pointer to a queue gate enable), 78 endpoints; data-net transition 1.0 ns: 564 partition and 790 top pins over at slow, worst 2.039 ns"
+X9,hpb_part,first clock tree at 8.00 ns,502f73f (0.1 ns rule),,,,,,,"4_1_cts built against 8.00 ns with the release 1.2 bank rule (0.1 ns), timed on estimated wires by the script that became scripts/bank_paths.tcl: leads 0.658, 0.720, 0.385, 0.361 ns; read slacks +0.839, +0.806, +0.205, +0.463 ns; access 7.089 ns at slow with the derate; the bank clock lead is derived from it as 0.72 ns"
+X10,hpb_part,release 1.2 tree at 8.00 ns,7239122 (layout),,,,,,,"the release 1.2 4_1_cts database timed at 8.00 ns the same way: pair 1 bank 0 lead 0.264 ns, read slack -0.012 ns, against -0.447 ns at sign-off (X8), so 0.435 ns lost to routing, extraction and the bank output buffers"
+C13,both,test (CI),502f73f,,,,,,,"clean-checkout CI run, empty HOME, SIGNOFF_CORES=4 beside two flow runs: every step passed in 932 s (rc 0), early checks at all four configurations"
+R18,hpb_part,build at 8.00 ns,502f73f,0.140,0.000,0.033,0,0,271211,"synthesis to GDS at 8.00 ns, bank clock lead 0.72 ns: tree leads 0.553, 0.501, 0.642, 0.806 ns; global route no overflow, +0.114 ns; routed repair 0.15 ns past zero; sign-off hpb_part PASS +0.398 ns (dr_ready to u_drain output data, short of the +0.40 target) and hpb_part_125 +0.140 ns (read path pair 1 bank 0, lead 0.50 after the routed gate move made it later) with power open (the workload ran at 8.47 ns); rebuilt as R19"
+R19,hpb_part,rebuild from the routed repair,e76160b,0.240,0.000,0.033,0,0,271206,"from 5_3_eco: repair 0.25 ns past zero, +0.184 and +0.276 ns after the two rounds; 5_6_clock moved pair 0's gate (lead 0.86 ns) and left pair 1's, whose earlier net gained it under 0.1 ns (lead 0.55 ns); final extracted +0.240 / +0.033 ns at 8.00 ns"
+S16,hpb_part,sign-off (record),e76160b,0.4672,,0.0333,0,0,271206,"signoff run hpb_part --record on the working build (R19): SIGNOFF PASS, 29 checks; 15.37 mW, clock 3.65 mW, IR 0.194%; worst setup dr_ready to u_drain output data"
+S17,hpb_part_125,sign-off (record),e76160b,0.2397,,0.0333,0,0,271206,"signoff run hpb_part_125 --record on the same layout: SIGNOFF PASS, 29 checks; period 8.00 ns; 16.27 mW and clock 3.86 mW at 125 MHz; worst setup the read path of pair 1 bank 0"
+T16,hpb_top,build at 8.00 ns,e76160b,0.481,0.000,,0,,475527,"synthesis to GDS on the views of R19, setup repair 0.25 ns past zero: global route -0.623 ns before repair and +0.065 ns after, routed extracted +0.454 ns, final +0.481 ns at 8.00 ns; 466 hold buffers (1.60%)"

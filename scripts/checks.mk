@@ -21,7 +21,7 @@ BANK_SRAM   = RM_IHPSG13_2P_512x32_c2_bm_bist
 .PHONY: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 .PHONY: own-checks test-own-checks test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing
 .PHONY: test-bank-clock excerpts test-excerpts antenna-margin test-antenna-margin clock-spread test-clock-spread
-.PHONY: clock-slew test-clock-slew flat-timing-125 drive-report test-drive-report sram-inputs test-sram-inputs
+.PHONY: clock-slew test-clock-slew flat-timing-125 drive-report test-drive-report sram-inputs test-sram-inputs bank-paths
 
 own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock \
     clock-spread clock-slew antenna-margin
@@ -288,6 +288,16 @@ test-sram-inputs:
 	    echo "sram_inputs passed without timing tables"; exit 1; fi
 	@grep -E '^sram_inputs: .*sta.tsv is missing$$' $(CHECK_DIR)/tests/sram_inputs.log
 	@echo "sram_inputs failed on a run folder without timing tables, as expected"
+
+# ================================================================== bank paths of a stage
+
+# Bank clock leads and SRAM path slacks on one partition stage database, with
+# estimated wires, to judge the bank clocks before routing.
+BANK_STAGE ?= 4_1_cts
+
+bank-paths:
+	@env $(PART_ENV) HPB_ROOT=$(HPB_ROOT) BANK_STAGE=$(BANK_STAGE) \
+	    openroad -no_init -threads 4 -exit $(HPB_ROOT)/scripts/bank_paths.tcl 2>&1 | grep -v '^\[WARNING'
 
 # ================================================================== IR drop
 
