@@ -54,7 +54,7 @@ early-top-125: place-top
 ci: model-test bench-top bench-part test-count-unapproved ci-flow check-floorplan-part test-check-floorplan early-part \
     early-part-125 check-floorplan-top test-check-floorplan-top early-top early-top-125 \
     xprop test-xprop reset-phase test-reset-phase gating test-gating scan-shift-part scan-shift-top test-scan-shift \
-    bank-clear test-bank-clear test-drive-report test-sram-inputs
+    bank-clear test-bank-clear test-drive-report test-sram-inputs survivors test-survivors
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the records under runs/, from a level's database

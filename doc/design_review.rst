@@ -354,7 +354,10 @@ unit tests and directed case by ``make test``.
        final partition netlist, from random SRAM contents, after a reset
        and after a reset in mid-drain, which fails on enables that leave
        out the clear (``make test-bank-clear``), in run W14. The test
-       cannot tell a reset value of 0 from 1.
+       cannot tell a reset value of 0 from 1. A checker bound into the
+       histogram (``make survivors``) requires every pair clock edge to
+       have a possible access, and fails on the enable's clear term stuck
+       at 1 (``make test-survivors``).
    * - DR-22
      - low
      - The planned power recovery, gating the readout FIFO entries if the
@@ -363,4 +366,5 @@ unit tests and directed case by ``make test``.
        only) did not allow.
      - The freeze is lifted also for the readout FIFO's entry gating, if
        the 1.3 power figure calls for it.
-     - Sign-off ``clock_power_mw`` at ``hpb_top`` in run S18.
+     - Sign-off ``clock_power_mw`` at ``hpb_top``: 11.01 mW of 12.0 mW at
+       118 MHz in run S18, so the FIFO entries stay ungated.

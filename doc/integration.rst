@@ -406,8 +406,46 @@ Approved-cell report        Every master with its count at each level and over
 CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) or ``fast``
 (1.32 V, -40 C). The SRAMs' fast views are at -55 C, the kit's nearest.
 
-9. Not analysed
+9. Speed grades
 ===============
+
+Release 1.3 adds a 125 MHz grade of ``clk_core`` (8.00 ns) on one layout
+with the same outline, pins and macro placement, and keeps 118 MHz
+(specification, section 14). Until its release run is made, the sections
+above describe release 1.2. The figures below come from the working build
+of commit e76160b: sign-off runs S16 to S19 and the own checks of run
+W14.
+
+=========================================  ====================  ====================
+Figure                                     118 MHz (8.47 ns)     125 MHz (8.00 ns)
+=========================================  ====================  ====================
+Worst setup, partition, slow               +0.467 ns             +0.240 ns
+Worst setup, top, slow                     +0.951 ns             +0.481 ns
+Worst setup, flat, slow                    +0.710 ns             +0.240 ns
+Worst hold, partition / top / flat, fast   +0.033 / +0.050 /     +0.033 / +0.050 /
+                                           +0.033 ns             +0.033 ns
+Block power, test=workload, typical        109.65 mW             116.01 mW
+Top clock network                          11.01 mW              11.63 mW
+Partition, each (clock network)            15.37 mW (3.65 mW)    16.27 mW (3.86 mW)
+=========================================  ====================  ====================
+
+The clock arrivals do not depend on the grade. ``clk_core`` reaches every
+sink between 2.435 and 4.027 ns after the pin at slow (``make
+insertion-delay``), and its mean arrival over the block's registers is
+3.657, 2.265 and 1.507 ns at the slow, typical and fast corners
+(``clk_rd``: 0.629, 0.392 and 0.261 ns). Each bank's SRAM clock leads its
+earliest read-data capture register by 0.549 to 0.875 ns at slow and
+0.271 ns or more at fast (``make bank-clock``), which the read path at
+8.00 ns needs (specification, section 14.3).
+
+The lane and readout budgets outside the block are the same at both
+grades (3.4 ns and 4.5 ns). The hand-off SDC takes the grade in the Tcl
+variable ``CORE_PERIOD``, which must be set to 8.47 or 8.00 before it is
+read, and derives the crossing and reset bounds and the scan port delays
+from it.
+
+10. Not analysed
+================
 
 No dynamic IR drop, electromigration or crosstalk analysis was run. Flat
 timing across both levels covers the slow and fast corners only, while

@@ -784,8 +784,12 @@ Grade      ``clk_core``  Configurations        Power goals
 
 The layout is built against 8.00 ns, and every repair stage of the flow
 uses that period. Setup is repaired 0.25 ns past zero on the clock tree and
-0.15 ns past zero on the routed layout, so that near-critical paths keep no
-drive-1 cells and slow edges.
+in the repair rounds on the routed layout, 0.15 ns past zero in the bank
+clock stage, and 0.10 ns past zero at global route, where the estimate
+reads pessimistic, so that the repair does not stop at zero slack.
+The edges on those paths are held by the transition limit of section 14.2.
+Every setup path within a tenth of the period at 8.00 ns is listed with its
+cells by drive (``make drive-report``).
 
 14.1 Constraints
 ----------------
@@ -831,26 +835,27 @@ ungated tree, so that the SRAM clock leads the earliest capture register's
 clock, while the register tree keeps its insertion.
 
 The lead is derived from the first clock tree built against 8.00 ns, with
-the release 1.2 rule of 0.1 ns, timed at the slow corner with the 5%
-derate on estimated wires (run X9, ``make bank-paths``). There the SRAM
-read access was 7.09 ns, and the tightest bank (pair 1, bank 0) had a lead
-of 0.385 ns and a read slack of +0.205 ns. The release 1.2 layout, timed at
+the release 1.2 rule of 0.1 ns, timed at the slow corner with the 5% derate
+on estimated wires (run X9, ``make bank-paths``). There the SRAM read
+access was 7.09 ns, and the tightest bank (pair 1, bank 0) had a lead of
+0.385 ns and a read slack of +0.205 ns. The release 1.2 layout, timed at
 8.00 ns, lost 0.435 ns on the same path between its clock tree stage
 (-0.012 ns) and sign-off (-0.447 ns), to routing, extraction and the
-buffers beside the SRAM's output pins (runs X10 and X8). A sign-off slack of 0.1 ns therefore needs a tree-stage slack
-of 0.535 ns, which is 0.33 ns more than was measured, so the lead must be
-at least 0.385 + 0.33 = 0.72 ns.
+buffers beside the SRAM's output pins (runs X10 and X8). A sign-off slack
+of 0.1 ns therefore needs a tree-stage slack of 0.535 ns, which is 0.33 ns
+more than was measured, so the lead must be at least 0.385 + 0.33 = 0.72
+ns.
 
 The flow moves each pair's gate towards that lead twice: at the tree stage
-onto the earliest net of the register tree that is early enough, and on
-the routed layout onto an earlier net through a new buffer, where that
-clocks the gate at least 0.1 ns earlier. Pair 0's gate reaches the lead.
-Pair 1's gate, on the far end of the register trunk, has no earlier net
-that gains it 0.1 ns, and a move onto the trunk's root once clocked it
-later, so it stays with a lead of 0.55 ns on bank 0 at the slow corner
-(``make bank-clock``, run W14). Its read path keeps +0.24 ns at 8.00 ns in
-sign-off (run S17), above the 0.1 ns margin, so the derivation's allowance for routing was larger than the
-loss on this layout.
+onto the earliest net of the register tree that is early enough, and on the
+routed layout onto an earlier net through a new buffer, where that clocks
+the gate at least 0.1 ns earlier. Pair 0's gate reaches the lead. Pair 1's
+gate, on the far end of the register trunk, has no earlier net that gains
+it 0.1 ns, and a move onto the trunk's root once clocked it later, so it
+stays with a lead of 0.55 ns on bank 0 at the slow corner (``make bank-
+clock``, run W14). Its read path keeps +0.24 ns at 8.00 ns in sign-off (run
+S17), above the 0.1 ns margin, so the derivation's allowance for routing
+was larger than the loss on this layout.
 
 Moving a bank earlier costs every path into it the lead, and lowers its
 hold need by the same amount. The paths into the banks are the read address
@@ -867,10 +872,10 @@ its cell area (1.94% in release 1.2, ``make hold-share-part``, run W14).
 
 Each bank pair's gate enable is registered one cycle ahead, beside the
 gate, because a combinational enable from ``drain_pair`` missed the gate's
-early clock by 0.45 ns at 8.00 ns (run X8). The register is loaded with the union of
-the accesses that the next cycle may make to the pair, as given in the
-table below, so it may open the gate in a cycle without an access, which
-the SRAM ignores, but never closes it in a cycle with one.
+early clock by 0.45 ns at 8.00 ns (run X8). The register is loaded with the
+union of the accesses that the next cycle may make to the pair, as given in
+the table below, so it may open the gate in a cycle without an access,
+which the SRAM ignores, but never closes it in a cycle with one.
 
 =====================  ==============================================================
 Access in the next     Predicted from

@@ -387,6 +387,9 @@ excerpts:
 	@$(EXCERPTS) signoff --level $(FLAT_PART) --signoff $(PART_SIGNOFF) --flow-log $(EXCERPT_PART_LOG) --out $(EXCERPT_TMP)
 	@$(EXCERPTS) signoff --level $(FLAT_TOP) --signoff $(TOP_SIGNOFF) --flow-log $(EXCERPT_TOP_LOG) --out $(EXCERPT_TMP)
 	@$(EXCERPTS) flat --checks $(CHECK_DIR) --roles $(FLAT_ROLES) --modes $(FLAT_MODES) --out $(EXCERPT_TMP)
+	@$(EXCERPTS) signoff --level hpb_part_125 --signoff $(HPB_ROOT)/build/signoff/hpb_part_125.full --flow-log $(EXCERPT_PART_LOG) --out $(EXCERPT_TMP)
+	@$(EXCERPTS) signoff --level hpb_top_125 --signoff $(HPB_ROOT)/build/signoff/hpb_top_125.full --flow-log $(EXCERPT_TOP_LOG) --out $(EXCERPT_TMP)
+	@$(EXCERPTS) flat --checks $(CHECK_DIR)/grade_125 --roles $(FLAT_ROLES) --modes $(FLAT_MODES) --name flat_125 --out $(EXCERPT_TMP)
 	@mkdir -p $(EXCERPT_DIR)
 	@cp $(EXCERPT_TMP)/*.txt $(EXCERPT_DIR)/
 	@echo "excerpts: $$(ls $(EXCERPT_TMP)/*.txt | wc -l) files copied to $(EXCERPT_DIR)"

@@ -240,7 +240,7 @@ def flat_excerpts(args):
             ("figure", f"{side} WNS {wns:.3f} ns in {name}.log"),
         ]
         origin = f"flat timing (scripts/flat_timing.tcl) in {os.path.basename(os.path.normpath(args.checks))}"
-        files[f"flat_{side}.txt"] = excerpt(origin, fields, path)
+        files[f"{args.name}_{side}.txt"] = excerpt(origin, fields, path)
     return files
 
 
@@ -258,6 +258,7 @@ def main():
     flat.add_argument("--checks", required=True, help="folder of the flat_timing.tcl logs and path reports")
     flat.add_argument("--roles", nargs="+", required=True)
     flat.add_argument("--modes", nargs="+", required=True)
+    flat.add_argument("--name", default="flat", help="start of the excerpt files' names")
     flat.add_argument("--out", required=True)
     args = parser.parse_args()
 

@@ -151,3 +151,18 @@ test-bank-clear:
 	    grep -qE "^ERROR at .*: power-up reset: bank $$bank word 0 drained as [0-9a-fx]{8}, expected 0{8}$$" \
 	        $(BANK_CLEAR_OUT)/broken/seed_1.log || { echo "no error on bank $$bank word 0"; exit 1; }; done
 	@echo "bank clear failed on the broken histogram, as expected"
+
+# ================================================================== surviving mutants
+
+SURVIVORS_OUT   := $(TESTS_ROOT)/build/survivors
+SURVIVORS_SEEDS ?= 1 2
+
+.PHONY: survivors test-survivors
+
+survivors:
+	@$(TESTS_ROOT)/tests/survivors/survivors.sh rtl $(SURVIVORS_OUT)/rtl $(SURVIVORS_SEEDS)
+
+# Every copy with a mutant that a test can kill must fail on every seed,
+# and every copy listed as not killable must pass, as its reason says.
+test-survivors:
+	@$(TESTS_ROOT)/tests/survivors/survivors.sh mutants $(SURVIVORS_OUT)/mutants $(SURVIVORS_SEEDS)

@@ -4,18 +4,138 @@ Larvikite-HPB is the histo-projection binner of a PET acquisition processor.
 It takes prompt coincidences on two 64-bit event lanes, bins each one into
 a 32 x 16 tile of one of 16 transaxial view groups, and reads every finished
 frame out to the frame DMA as 16 tiles and a trailer on a 64-bit stream in
-its own clock domain. It is built on IHP SG13G2 for 118 MHz as one top
-level, `hpb_top`, holding four copies of the hardened partition `hpb_part`,
+its own clock domain. It is built on IHP SG13G2 for 118 MHz, with a
+125 MHz grade on the same layout from release 1.3, as one top level, `hpb_top`, holding four copies of the hardened partition `hpb_part`,
 with 20 SRAM macros, from the yield-approved subset of the standard cells.
 
 <img src="runs/hpb_top_clock.png" width="300" alt="Routed hpb_top: spine cell density and clock trees">
 
-The routed top (2,097.36 x 3,073.50 um) of release 1.2 with the cell
-density of its spine in grey, the `clk_core` tree in red and the `clk_rd`
-tree in blue (the trunk wide, leaf nets faint, buffers as dots), and the
-four partitions and four table SRAMs. It is drawn by `make picture-top`
-from the top of run S15; the routed partition of run S14 is in
-`runs/hpb_part_routed.png`.
+The routed top (2,097.36 x 3,073.50 um) of the release 1.3 working build
+with the cell density of its spine in grey, the `clk_core` tree in red and
+the `clk_rd` tree in blue (the trunk wide, leaf nets faint, buffers as
+dots), and the four partitions and four table SRAMs. It is drawn by `make
+picture-top` from the top of run T16; the routed partition of run R19 is
+in `runs/hpb_part_routed.png`.
+
+## Release 1.3 (built in the working build, not yet released)
+
+Release 1.3 adds a 125 MHz grade of `clk_core` (8.00 ns) and keeps the
+118 MHz grade signed off, on one layout with the release 1.2 outlines,
+pins and macro placement. Its design, flow and sign-off configurations
+are on main; the RTL is frozen again at commit e76160b, the last change
+to `rtl/`. The working build of that design gives SIGNOFF PASS at all four
+configurations and passes every own check, the hand-off and the view
+comparison (runs R19, T16, S16 to S19 and W14). The release run, one
+`make signoff` from a clean checkout, has not been made, so release 1.3 is
+not released. Release 1.2 remains commit 7239122 and builds from that
+commit.
+
+The changes from release 1.2 are these, each with its reason.
+
+- Grades (specification, section 14). The flow builds the layout against
+  8.00 ns. The configurations `hpb_part` and `hpb_top` sign it off at
+  8.47 ns with the release 1.2 power goals; `hpb_part_125` and
+  `hpb_top_125` read the same locked limits and SDC, give the period in
+  the mode variable `CORE_PERIOD`, hold `period_ns` to 8.00 ns by a goal
+  and report power at 125 MHz from the workload run at 8.00 ns.
+  `hpb_top_125` reads the `hpb_part_125` run for `levels`. The shared
+  settings of each level are in `signoff/hpb_part.common.toml` and
+  `signoff/hpb_top.common.toml`.
+- SDC. Every figure that follows the period (partition port budgets at
+  60% outside, the crossing and reset bounds, scan port delays in func) is
+  derived from `CORE_PERIOD`; the lanes keep 3.4 ns and the readout 4.5 ns
+  outside. Both SDCs hold every net to a transition of 1.0 ns at every
+  corner (an eighth of the period, at most the SRAMs' characterised
+  1.0 ns), which the release 1.2 layouts broke on 564 partition and 790
+  top pins at slow, up to 2.04 ns (run X8).
+- Bank read path (review DR-19, DR-20). Timed at 8.00 ns, the release 1.2
+  partition misses its read path by 0.447 ns. The SRAM clock lead over the
+  read-data capture registers is derived from the first tree built at
+  8.00 ns as 0.72 ns and built on the SRAM side: each pair's gate moves to
+  an earlier net of the ungated tree, and the register tree keeps its
+  insertion. Every SRAM input path is listed with its slack (`make
+  sram-inputs`), and none fell short.
+- Bank gate enables registered a cycle ahead (DR-21), since the
+  combinational enable from `drain_pair` missed the gate's early clock by
+  0.453 ns. The registers reset open; a directed testbench from random
+  SRAM contents (`make bank-clear`, `make bank-clear-netlist`) checks that
+  every word of every bank drains as 0 after a reset and after a reset in
+  mid-drain, on the RTL and the final partition netlist.
+- Top RTL for the intake skid and dispatch, whose paths missed 8.00 ns by
+  up to 0.379 ns: skid entries load whenever free and ready, the skid's
+  split and frame-end decodes are made ahead of it and stored in its
+  header, and copies of the skid and dispatch read pointers select the
+  wide data (specification, section 14.5).
+- Flow. Setup is repaired 0.25 ns past zero on the tree and on the routed
+  layout (0.10 ns at global route), with cells free to change footprint
+  before routing, so that the repair no longer stops at zero slack.
+- New reports: `make sram-inputs` (SRAM paths by pin group at both
+  grades), `make drive-report` (cells by drive on every setup path within
+  a tenth of the period at 125 MHz), `make bank-paths` (a stage's bank
+  leads), and flat timing at 125 MHz (`make flat-timing-125`).
+- CI runs `signoff run --early` at all four configurations and the bank
+  clear test with its failure test.
+
+### Status of release 1.3
+
+Figures in this section come from the working build of commit e76160b
+(flow runs R19 and T16), signed off by runs S16 to S19 with `signoff run
+--record`, and from the own checks, hand-off and view comparison of run
+W14; `runs/runs.csv` lists each run. The target table of release 1.3 and
+its figures are given below.
+
+| Figure | Release 1.2 (SO7) | Release 1.3 target | Working build | Run |
+|---|---|---|---|---|
+| `hpb_part_125`, `hpb_top_125` | not run | SIGNOFF PASS with `--release`, `period_ns` 8.00 | SIGNOFF PASS, 29 and 30 checks, `period_ns` 8.00 (without `--release`, which needs the clean run) | S17, S19 |
+| Setup and hold at 125 MHz, every corner and mode | not run | met at both levels and flat | partition +0.240 / +0.033 ns, top +0.481 / +0.050 ns, flat +0.240 / +0.033 ns | S17, S19, W14 |
+| Worst setup at 118 MHz, partition and top | +0.017 and +0.091 ns | at least +0.40 ns | +0.467 and +0.951 ns (flat +0.710 ns) | S16, S18, W14 |
+| Bank SRAM clock lead, slow | 0.108 ns | 0.72 ns as derived (specification, section 14.3) | 0.863, 0.875, 0.549, 0.698 ns; pair 1 short of the derived lead, its read path +0.240 ns at 8.00 ns | W14, S17 |
+| Data-net transition, every corner | up to 1.64 ns at slow | within the SDC's 1.0 ns | within it at every corner and mode at all four configurations (sign-off `electrical`) | S16 to S19 |
+| Power at 118 MHz: block, partition clock, top clock | 111.62, 4.30, 11.16 mW | within 128, 6.0, 12.0 mW | 109.65, 3.65, 11.01 mW | S16, S18 |
+| Power at 125 MHz: block, partition, partition clock, top clock | not run | reported | 116.01, 16.27, 3.86, 11.63 mW | S17, S19 |
+
+Every release 1.2 target stays met by the 118 MHz configurations in the
+working build: flat timing, `clk_core` insertion 2.435 to 4.027 ns (limit
+5.1 ns), every bank clock ahead of its capture registers at every corner
+(0.271 ns or more at fast), register clock spread 0.433 ns (under 0.5 ns),
+register clock pin slew at most 0.107 ns at typical, hold cells 1.66% and
+1.60% of cell area, IR sum 0.252% VDD and 0.258% VSS, TopMetal2 spacing
+clean, antenna margin (worst 178.90 and 174.58 of 200), scan shift on the
+final netlists (partition chains of 839, top chains of 1,387, 1,386,
+1,386 and 96), four-state reset simulation, entry gate checks, 0 cells
+outside the approved list, 1.9393 events per cycle on the locked bench,
+the outline goals, the bank clear test on the final partition netlist,
+and the hand-off with `make compare-views` at both conditions. The
+partition's tree holds 302 buf_4, 66 buf_8 and 15 buf_16, the top's 537,
+144 and 118 (`make power-breakdown`).
+
+Still open in release 1.3:
+
+- The release run: one `make signoff` from a clean checkout with
+  `--release` at all four configurations, its record and the hand-off
+  package from it. Until it is made, the integration notes describe
+  release 1.2.
+- Pair 1's banks lead their capture registers by 0.549 and 0.698 ns at
+  slow, short of the derived 0.72 ns: its gate lies at the far end of the
+  register trunk, and no earlier net gains it 0.1 ns. Its read path keeps
+  +0.240 ns at 8.00 ns, above the derivation's 0.1 ns margin.
+- Paths within a tenth of the period at 8.00 ns still hold drive-1 cells:
+  72 of the partition's 88 and all 162 of the top's (`make drive-report`),
+  each within the 1.0 ns transition limit.
+- Two mutants survive the top's draw that release 1.2 did not have: the
+  clear term of the pair gate enable stuck at 1 (the gate then opens in
+  every cycle, which no output shows) and `d2_valid` stuck at 1 in
+  `drain_done`; the mutant bars pass (90% overall, 70% control at the
+  top). A partition bench in new files (`make survivors`, `make
+  test-survivors`) kills both and three older survivors on copies of the
+  RTL: the second at the ports, the first only through a checker bound
+  into the histogram, one older only by reading the banks directly. Four
+  lost-reset survivors cannot be killed by any input that the interface
+  allows, since each flop's source is cleared by the same reset an edge
+  earlier. The bench reaches inside the design, so it cannot stand as a
+  sign-off bench, and the draw's figures stay as measured.
+- The readout FIFO and the dispatch slot store stay ungated; the top's
+  clock goal at 118 MHz is met without them (11.01 of 12.0 mW).
 
 ## Release 1.2
 
@@ -79,7 +199,7 @@ are unchanged. The changes from release 1.1 are these.
   the workload (`make load-shares`) and the entry gate checks (`make
   gating`), each with its test on a bad input.
 
-## Status
+## Status of release 1.2
 
 Figures in this section come from run SO7 on commit 7239122, whose
 sign-off figures, netlists and DEF files equal those of runs S14, S15 and
@@ -195,11 +315,13 @@ It runs the reference model's unit tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels (the directed entry
 gate bench among the top's benches), the flow of both levels through
 placement with the floorplan and scan checks, the approved-cell count and
-its check on a bad netlist, `signoff run --early` at both levels, the
-four-state reset simulation, the reset-phase testbench of the readout
-FIFO, the entry gate checks and the scan shift simulation, each own check
-with its test on a bad input. A clean checkout with an empty HOME ran it
-in 10 min 23 s (run C12, commit 7239122).
+its check on a bad netlist, `signoff run --early` at all four
+configurations, the four-state reset simulation, the reset-phase testbench
+of the readout FIFO, the entry gate checks, the scan shift simulation and
+the bank clear bench on the RTL, each own check with its test on a bad
+input. A clean checkout with an empty HOME ran it in 10 min 23 s (run C12,
+commit 7239122), and, with four sign-off cores beside two flow runs, in
+15 min 32 s (run C13, commit 502f73f).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
@@ -210,19 +332,22 @@ the capacitance stage, the margin stage, fill, GDS; then the partition's
 views from its final database; then the top with its own stages, three
 repair rounds and its margin stage). Every detailed route is followed by
 antenna repair with a 10% ratio margin, and each margin stage puts a
-diode beside every gate pin still within 10% of a required ratio. It runs `signoff run --release` at both levels, then the
-own checks (flat timing, insertion delay, hold share, floorplan, bank
-clocks, register clock spread, clock pin slew, antenna margin over every
-net, IR sum, TopMetal2 spacing, scan shift on the final netlists,
-four-state reset simulation, entry gate checks, approved-cell count),
-the power breakdown and load shares (`build/own_checks/power/`), the
+diode beside every gate pin still within 10% of a required ratio. It
+runs `signoff run --release` at all four configurations, then the own
+checks (flat timing at both grades, insertion delay, hold share,
+floorplan, bank clocks, register clock spread, clock pin slew, antenna
+margin over every net, IR sum, TopMetal2 spacing, scan shift on the final
+netlists, the bank clear bench on the RTL and the final partition netlist,
+four-state reset simulation, entry gate checks, approved-cell count), the
+drive and SRAM path reports of the 125 MHz grade, the power breakdown and load shares (`build/own_checks/power/`), the
 hand-off (`make handoff`, into `build/handoff/`), the comparison of the
 Liberty views with flat timing at two conditions (`make compare-views`)
 and the excerpts (`make excerpts`, into `runs/excerpts/`). A step that
 fails but has a row `own:STEP` in `signoff/pending` is reported as open,
 and the target then ends with `make signoff: open`. Each flow stage
 reruns only when its inputs' content changes. From a clean checkout it
-took 159 min 49 s (run SO7); it runs outside CI. The sign-off runs' main
+took 159 min 49 s for release 1.2 (run SO7), before the 125 MHz
+configurations were added; it runs outside CI. The sign-off runs' main
 figures are kept in `runs/signoff.csv`, which `signoff run --record`
 writes and the `record` check compares.
 
@@ -234,19 +359,22 @@ Other targets: `make place-part`, `make place-top`, `make pictures`
 input), `make power-breakdown`, `make load-shares` (and
 `load-shares-r11` for the release 1.1 record, given its saved runs),
 `make gating`, `make test-gating`, `make test-handoff`, `make
-test-picture-top`, `make excerpts`, `make test-excerpts`.
+test-picture-top`, `make excerpts`, `make test-excerpts`, `make
+bank-clear`, `make bank-clear-netlist`, `make test-bank-clear`, `make
+sram-inputs`, `make drive-report`, `make bank-paths` (`BANK_STAGE`), `make
+flat-timing-125`.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | The self-checking top-level testbench, the readout FIFO's reset-phase testbench, the directed entry gate bench and its gate checks |
+| `tb/` | The self-checking top-level testbench, the readout FIFO's reset-phase testbench, the directed entry gate bench and its gate checks, the bank clear bench |
 | `model/` | Reference model and its unit tests, case generator |
 | `tests/cases/` | Test inputs written by the project |
-| `tests/power/`, `tests/gating/` | Load-share monitor and its generator, entry gate runs and their broken copies |
+| `tests/power/`, `tests/gating/`, `tests/bank_clear/` | Load-share monitor and its generator, entry gate runs and their broken copies, bank clear runs and the broken histogram |
 | `doc/` | Specification, interface definition, design review, integration notes |
 | `flow/` | ORFS configuration, constraints and the project's Tcl stages |
-| `scripts/` | Approved-cell list and count, own checks, power breakdown, hand-off, pictures |
-| `signoff/` | Sign-off configurations and locked limits |
+| `scripts/` | Approved-cell list and count, own checks, power breakdown, SRAM path, drive and stage bank reports, hand-off, pictures |
+| `signoff/` | Sign-off configurations of both grades (`hpb_part`, `hpb_top` at 118 MHz, `hpb_part_125`, `hpb_top_125` at 125 MHz, each level's shared settings in `*.common.toml`) and locked limits |
 | `runs/` | Run table, run records, report excerpts (`runs/excerpts/`: the worst setup and hold path of each level over every mode and corner, and of flat timing, from `make excerpts`), layout pictures, recorded sign-off figures |
