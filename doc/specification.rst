@@ -164,7 +164,9 @@ The path from E1 to E2 is the tightest in the design. The read takes
 The capture register must sit at the
 output pins, and the SRAM clock, which passes a clock gate, must not arrive
 later than the clock of the capture register at any corner. Each pair's
-gate is therefore clocked from the ungated tree ahead of the registers.
+gate is therefore clocked from the ungated tree ahead of the registers. At
+the 125 MHz grade the SRAM clock must lead by the amount derived in
+section 14.3.
 
 2.5 Frames and drain
 --------------------
@@ -216,8 +218,9 @@ cleared and must be loaded by the host after power-up and after each
 4. Clocks
 =========
 
-The two clocks are given in the table below. Setup uncertainty is per
-clock, hold uncertainty is 50 ps for both, and on-chip variation is a 5%
+The two clocks are given in the table below, with ``clk_core`` at its
+118 MHz grade (the 125 MHz grade is given in section 14). Setup
+uncertainty is per clock, hold uncertainty is 50 ps for both, and on-chip variation is a 5%
 derate (early 0.95, late 1.05).
 
 ============  ===========  ==============  ======================  ===========
@@ -355,8 +358,9 @@ the block.
 ==================  =========  =====  ==============================  ============================  ================
 Group               Level      Gates  Enable                          Gated sinks                   Test enable
 ==================  =========  =====  ==============================  ============================  ================
-Bank pair           partition  2      Read or write on either port    Both ports of the pair's two  ``scan_en`` or
-                                      of either bank of the pair      SRAMs (4 clock pins)          ``test_mode``
+Bank pair           partition  2      Any access that the next cycle  Both ports of the pair's two  ``scan_en`` or
+                                      may make, registered a cycle    SRAMs (4 clock pins)          ``test_mode``
+                                      ahead (section 14.4)
 View table          partition  4      View entry for this local       Cosine and sine of the        ``scan_en`` or
                                       view, or reset asserted         view (32 flops a gate)        ``test_mode``
 TOF scale           partition  1      TOF scale entry, or reset       TOF scale (16 flops)          ``scan_en`` or
@@ -457,9 +461,10 @@ Every top input is driven by an ``sg13g2_buf_4`` and every output carries
 Every partition port is registered inside the partition, close to its pin,
 and every top flop that faces a partition pin sits in the spine near that
 pin. The partition's constraints give the top 60% of the ``clk_core``
-period (5.08 ns) on each input and output, counted from the mean clock
+period (5.08 ns, 4.80 ns at 125 MHz) on each input and output, counted from the mean clock
 arrival at the partition's registers, with a minimum of 0. The partition
-keeps the other 3.39 ns for its pin-to-register and register-to-pin paths.
+keeps the other 3.39 ns (3.20 ns) for its pin-to-register and
+register-to-pin paths.
 Events travelling north from the geometry, and beats travelling north from
 the merger to the FIFO, pass through register slices in the spine.
 
@@ -761,6 +766,9 @@ IR drop, both levels summed       3% per rail
 TopMetal2 spacing                 5 um beside lines wider than 5 um
 Scan shift simulation             every chain shifts a pattern end to end
 Four-state reset simulation       no control output unknown after reset
+Bank clear, RTL and netlist       every word of every bank drains as 0 after a
+                                  reset and after a reset in mid-drain
+Flat timing at 125 MHz            met at every corner and mode
 ================================  ==============================================
 
 14. Speed grades

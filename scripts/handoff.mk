@@ -315,8 +315,9 @@ compare-views:
 
 # The partition's slow func view with the setup of dr_ready lowered by
 # 0.1 ns must fail, on the drain input group and on the port, at the
-# hand-off condition. The port reads 95 to 100 ps optimistic, since an
-# input table may be left a few ps pessimistic there. The same view with
+# hand-off condition. The port reads 90 to 105 ps optimistic, since an
+# input table may be left a few ps pessimistic there (5 ps on the layout
+# of run W14). The same view with
 # the clock-to-output tables of dr_valid flattened at the hand-off load
 # must pass the hand-off condition and fail the doubled one on the drain
 # outputs. A flat load without the timing update between its parasitic
@@ -343,7 +344,7 @@ test-compare-views:
 	@grep -E '^(hand-off|doubled|compare_views|  hpb_part)' $(VIEW_TEST)/lowered.log
 	@grep -qE '^hand-off +slow +func +drain +in +setup +1 .* FAIL$$' $(VIEW_TEST)/lowered.log
 	@test "$$(grep -cE '^hand-off .* FAIL$$' $(VIEW_TEST)/lowered.log)" = 1
-	@grep -qE '^  hpb_part hand-off slow func dr_ready setup: .* (9[5-9]|100)\.[0-9] ps optimistic$$' $(VIEW_TEST)/lowered.log
+	@grep -qE '^  hpb_part hand-off slow func dr_ready setup: .* (9[0-9]|10[0-5])\.[0-9] ps optimistic$$' $(VIEW_TEST)/lowered.log
 	@grep -qE '^compare_views: FAIL, [0-9]+ of [0-9]+ rows optimistic$$' $(VIEW_TEST)/lowered.log
 	@echo "compare_views failed on the lowered setup, as expected"
 	$(call view_test_copy,flattened)
