@@ -5,24 +5,11 @@
 
 `timescale 1ns/1ps
 
-// Memory array of one bank in the kit's behavioural SRAM model
-`define BANK_ARRAY(pair, bank) dut.u_histogram.g_pair[pair].g_bank[bank].u_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-
 module survivor_tb;
 
     // ==============================================================
     // Constants
     // ==============================================================
-
-    localparam int  BANK_WORDS     = 512;
-    localparam int  DRAIN_WORDS    = 1025;
-    localparam int  DROP_WORD      = 1024;
-
-    // Six rising edges hold the reset for over 40 ns wherever in a cycle
-    // it is asserted
-    localparam int  RESET_CYCLES   = 6;
-    localparam int  CLEAR_CYCLES   = 512;
-    localparam int  READY_LIMIT    = 530;
 
     localparam int  FRAME_EVENTS   = 300;
     localparam int  SHORT_EVENTS   = 60;
@@ -36,8 +23,6 @@ module survivor_tb;
 
     // A frame end may wait for a whole drain under stalls
     localparam int  ENTRY_LIMIT    = 5000;
-    localparam int  WORD_LIMIT     = 200;
-    localparam int  PRINT_LIMIT    = 8;
     localparam real RUN_LIMIT_NS   = 2000000.0;
 
     // Mid-drain reset, in cycles after the drain of the last frame starts
@@ -47,127 +32,30 @@ module survivor_tb;
     localparam bit [1:0] KIND_COINCIDENCE = 2'd0;
     localparam bit [1:0] KIND_VIEW        = 2'd1;
     localparam bit [1:0] KIND_SCALE       = 2'd2;
-    localparam bit [1:0] KIND_FRAME_END   = 2'd3;
 
-    // Random streams
     localparam int  STREAM_EVENT   = 0;
-    localparam int  STREAM_PORT    = 1;
-    localparam int  STREAM_PLAN    = 2;
+
+    `include "part_bench.svh"
 
     // ==============================================================
-    // Run options
+    // Pair gate check
     // ==============================================================
-
-    real         period_ns;
-    int unsigned seed;
-
-    function automatic void read_options();
-        if (!$value$plusargs("period_ns=%f", period_ns))
-            period_ns = 8.47;
-        if (!$value$plusargs("seed=%d", seed))
-            seed = 1;
-    endfunction
-
-    // ==============================================================
-    // Clock and design
-    // ==============================================================
-
-    logic        clk_core   = 1'b0;
-    logic        rst_core_n = 1'b0;
-    logic        q_valid    = 1'b0;
-    logic [49:0] q_data     = '0;
-    logic        dr_ready   = 1'b0;
-    wire         q_ready;
-    wire         dr_valid;
-    wire  [31:0] dr_data;
-    wire  [1:0]  scan_out;
-
-    initial begin
-        #0.001;
-        forever #(period_ns / 2.0) clk_core = ~clk_core;
-    end
-
-    hpb_part dut (
-        .clk_core   (clk_core),
-        .rst_core_n (rst_core_n),
-        .q_valid    (q_valid),
-        .q_ready    (q_ready),
-        .q_data     (q_data),
-        .dr_valid   (dr_valid),
-        .dr_ready   (dr_ready),
-        .dr_data    (dr_data),
-        .scan_en    (1'b0),
-        .test_mode  (1'b0),
-        .scan_in    (2'b00),
-        .scan_out   (scan_out)
-    );
-
-    // ==============================================================
-    // Errors and end of run
-    // ==============================================================
-
-    int unsigned error_count;
-    string       first_error;
 
     // Totals of the bound pair gate check
     int unsigned gate_errors;
     int unsigned gate_edges_judged;
     int unsigned gate_edges_open;
 
-    function automatic void fail(string message);
-        if (error_count == 0)
-            first_error = message;
-        error_count++;
-        $display("ERROR at %0t ps: %s", $time, message);
-    endfunction
-
-    function automatic void end_run();
+    function automatic void final_checks();
         $display("survivor_tb: pair gate check: %0d edges judged, %0d clocked, %0d errors",
                  gate_edges_judged, gate_edges_open, gate_errors);
         if (gate_edges_judged == 0)
             fail("the pair gate check judged no edge");
-        if (gate_errors != 0 && first_error == "")
-            first_error = "pair gate check";
-        if (error_count == 0 && gate_errors == 0)
-            $display("BENCH PASS");
-        else
-            $display("BENCH FAIL: %s (%0d errors)", first_error, error_count + gate_errors);
-        $finish;
-    endfunction
-
-    initial begin
-        #(RUN_LIMIT_NS);
-        fail($sformatf("watchdog, run not finished after %0.0f ns", RUN_LIMIT_NS));
-        end_run();
-    end
-
-    // ==============================================================
-    // Random numbers
-    // ==============================================================
-
-    bit [63:0] random_state [3];
-
-    function automatic void seed_random(int unsigned value);
-        for (int i = 0; i < 3; i++) begin
-            random_state[i] = (64'(value) + 64'(i + 1)) * 64'h9e3779b97f4a7c15;
-            random_state[i] ^= random_state[i] >> 29;
-            if (random_state[i] == 64'h0)
-                random_state[i] = 64'h1;
+        if (gate_errors != 0) begin
+            if (first_error == "")
+                first_error = "pair gate check";
+            error_count += gate_errors;
         end
-    endfunction
-
-    function automatic bit [31:0] random_word(int stream);
-        bit [63:0] state;
-        state = random_state[stream];
-        state ^= state << 13;
-        state ^= state >> 7;
-        state ^= state << 17;
-        random_state[stream] = state;
-        return state[63:32];
-    endfunction
-
-    function automatic int random_range(int stream, int low, int high);
-        return low + int'(random_word(stream) % 32'(high - low + 1));
     endfunction
 
     // ==============================================================
@@ -183,7 +71,6 @@ module survivor_tb;
     int unsigned model_dropped;
 
     bit [31:0]   expected_words [$];
-    int          drain_parity   [$];
     int unsigned drains_expected;
     int unsigned drains_cut;
 
@@ -376,26 +263,14 @@ module survivor_tb;
     endtask
 
     // ==============================================================
-    // Drained words
+    // Drain checks
     // ==============================================================
-
-    string       phase_name;
-    int unsigned word_in_drain;
-    int unsigned drains_seen;
-    int unsigned words_seen;
-    int unsigned idle_cycles;
-    int unsigned printed;
-    int unsigned reset_edges;
 
     // Each phase prints its own first errors
     function automatic void set_phase(string name);
         phase_name = name;
         printed    = 0;
     endfunction
-
-    always @(negedge clk_core) begin
-        dr_ready = random_range(STREAM_PORT, 0, 99) >= STALL_PERCENT;
-    end
 
     function automatic void check_word(bit [31:0] data);
         bit [31:0] expected;
@@ -404,64 +279,16 @@ module survivor_tb;
         expected = expected_words.pop_front();
         if (data === expected)
             return;
-        if (printed >= PRINT_LIMIT) begin
-            error_count++;
-            return;
-        end
-        printed++;
         if (word_in_drain == DROP_WORD) begin
-            fail($sformatf("%s: drain %0d of parity %0d: drop count %0d, expected %0d",
-                           phase_name, drains_seen, drain_parity[0], data, expected));
+            word_error($sformatf("%s: drain %0d of parity %0d: drop count %0d, expected %0d",
+                                 phase_name, drains_seen, drain_parity[0], data, expected));
         end else begin
             bank = 2 * drain_parity[0] + int'(word_in_drain) / BANK_WORDS;
             word = int'(word_in_drain) % BANK_WORDS;
-            fail($sformatf("%s: drain %0d of parity %0d: bank %0d word %0d drained as %h, expected %h",
-                           phase_name, drains_seen, drain_parity[0], bank, word, data, expected));
+            word_error($sformatf("%s: drain %0d of parity %0d: bank %0d word %0d drained as %h, expected %h",
+                                 phase_name, drains_seen, drain_parity[0], bank, word, data, expected));
         end
     endfunction
-
-    // Outputs are judged in reset only from the third edge, since the reset
-    // reaches the partition's flops through its release register
-    always @(posedge clk_core) begin
-        if (rst_core_n !== 1'b1) begin
-            reset_edges++;
-            if (reset_edges > 2 && (dr_valid !== 1'b0 || q_ready !== 1'b0))
-                fail($sformatf("dr_valid %b or q_ready %b high in reset", dr_valid, q_ready));
-        end else begin
-            reset_edges = 0;
-            if ($isunknown({dr_valid, q_ready})) begin
-                fail($sformatf("dr_valid %b or q_ready %b unknown after reset", dr_valid, q_ready));
-            end else if (dr_valid && dr_ready) begin
-                idle_cycles = 0;
-                words_seen++;
-                if (expected_words.size() == 0) begin
-                    fail($sformatf("%s: word %h with no drain pending", phase_name, dr_data));
-                    end_run();
-                end
-                check_word(dr_data);
-                word_in_drain++;
-                if (word_in_drain == DRAIN_WORDS) begin
-                    word_in_drain = 0;
-                    drains_seen++;
-                    void'(drain_parity.pop_front());
-                end
-            end else if (expected_words.size() > 0) begin
-                idle_cycles++;
-                if (idle_cycles == WORD_LIMIT) begin
-                    fail($sformatf("%s: drain %0d of parity %0d word %0d not drained within %0d cycles",
-                                   phase_name, drains_seen, drain_parity[0], word_in_drain, WORD_LIMIT));
-                    end_run();
-                end
-            end else begin
-                idle_cycles = 0;
-            end
-        end
-    end
-
-    task automatic wait_drains();
-        while (expected_words.size() > 0)
-            @(negedge clk_core);
-    endtask
 
     // ==============================================================
     // Bank map
@@ -480,12 +307,7 @@ module survivor_tb;
         repeat (SETTLE_CYCLES) @(negedge clk_core);
         for (int bank = 0; bank < 4; bank++) begin
             for (int word = 0; word < BANK_WORDS; word++) begin
-                case (bank)
-                    0:       held = `BANK_ARRAY(0, 0)[word];
-                    1:       held = `BANK_ARRAY(0, 1)[word];
-                    2:       held = `BANK_ARRAY(1, 0)[word];
-                    default: held = `BANK_ARRAY(1, 1)[word];
-                endcase
+                held = bank_word(bank, word);
                 expected = 32'h0;
                 if (bank / 2 == open_parity)
                     expected = model_word(open_parity, (bank % 2) * BANK_WORDS + word);
@@ -502,31 +324,6 @@ module survivor_tb;
                  phase_name, open_parity, counters, wrong);
         if (counters == 0)
             fail($sformatf("%s: testbench fault, the open frame set no counter", phase_name));
-    endtask
-
-    // ==============================================================
-    // Reset
-    // ==============================================================
-
-    // Release one nanosecond after a rising edge, as from the top's reset
-    // synchronizer
-    task automatic release_reset();
-        int cycles;
-        repeat (RESET_CYCLES) @(posedge clk_core);
-        #1.0;
-        rst_core_n = 1'b1;
-        cycles = 0;
-        do begin
-            @(negedge clk_core);
-            cycles++;
-            if (cycles > READY_LIMIT) begin
-                fail($sformatf("%s: q_ready still low %0d cycles after the release", phase_name, READY_LIMIT));
-                end_run();
-            end
-        end while (q_ready !== 1'b1);
-        if (cycles < CLEAR_CYCLES)
-            fail($sformatf("%s: q_ready high %0d cycles after the release, before the clear could end",
-                           phase_name, cycles));
     endtask
 
     // Two frames, each checked in the banks before its frame end

@@ -4,120 +4,36 @@
 # Survivor bench on the design and on mutant copies
 # ------------------------------------------------------------------
 
-set -eo pipefail
-
 usage="usage: survivors.sh rtl OUT [SEED]... | survivors.sh mutants OUT [SEED]..."
-mode=$1
-out=$2
-shift 2 || { echo "$usage"; exit 1; }
-[ -n "$out" ] || { echo "$usage"; exit 1; }
+name=survivors
+top=survivor_tb
+run_seconds=30
+source "$(dirname "$0")/../part_bench.sh"
+sources+=(tb/survivor_check.sv)
 seeds=("$@")
 [ ${#seeds[@]} -gt 0 ] || seeds=(1 2)
-for seed in "${seeds[@]}"; do
-    [[ $seed =~ ^[0-9]+$ ]] || { echo "survivors: seed '$seed' is not a number"; exit 1; }
-done
-root=$(cd "$(dirname "$0")/../.." && pwd)
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-run_seconds=30
-
-for tool in verilator make g++ python3 timeout; do
-    command -v $tool >/dev/null || { echo "survivors: $tool not found"; exit 1; }
-done
-[ -n "$PDK_ROOT" ] || { echo "survivors: PDK_ROOT is not set"; exit 1; }
-cd "$root"
+check_seeds
 mutate="python3 $root/tests/survivors/mutate.py"
-design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench_sources=("${sources[@]}")
 
-# ================================================================== build
+# ================================================================== design and mutants
 
-# build FOLDER [REPLACEMENT]... builds the bench in FOLDER/obj. A
-# replacement takes the place of the design file with its name.
-build() {
+# build_design FOLDER [REPLACEMENT]... builds the bench on the RTL in FOLDER
+build_design() {
     local folder=$1
     shift
-    local replacements=("$@")
-    local sources=(tb/survivor_tb.sv tb/survivor_check.sv tests/scan/sg13g2_slgcp_1.v
-                   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-                   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-    local file replacement source
-    for file in $design_files; do
-        for replacement in "${replacements[@]}"; do
-            [ "$(basename "$replacement")" = "$(basename "$file")" ] && file=$replacement
-        done
-        sources+=("$file")
-    done
-    for replacement in "${replacements[@]}"; do
-        local used=0
-        for source in "${sources[@]}"; do
-            [ "$source" = "$replacement" ] && used=1
-        done
-        [ $used = 1 ] || { echo "survivors: $replacement replaces no design file"; return 1; }
-    done
-    for source in "${sources[@]}"; do
-        [ -s "$source" ] || { echo "survivors: $source missing"; return 1; }
-    done
-    mkdir -p "$folder"
-
-    # Flops without a reset start from random values, as after power-up
-    rm -rf "$folder/obj"
-    timeout 600 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-        --x-assign unique --x-initial unique \
-        --top-module survivor_tb --Mdir "$folder/obj" "${sources[@]}" \
-        >"$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; echo "survivors: build in $folder failed"; return 1; }
-}
-
-# ================================================================== runs
-
-# run FOLDER SEED sets verdict to PASS, FAIL (the bench's own), ASSERT (an
-# assertion in the design), TIMEOUT or UNKNOWN, and first_error to the first
-# error line.
-known='^(survivor_tb: |ERROR at |BENCH PASS$|BENCH FAIL)'
-simulator='^- .*: Verilog \$finish$'
-assertion='^(\[[0-9]+\] %Error: .*Assertion failed.*|%Error: .*Verilog \$stop|Aborting\.\.\.)$'
-run() {
-    local folder=$1
-    local seed=$2
-    local log=$folder/seed_$seed.log
-    local status=0
-    local last unparsed
-    timeout $run_seconds "$folder/obj/Vsurvivor_tb" +seed="$seed" +period_ns=8.47 \
-        +verilator+seed+"$seed" +verilator+rand+reset+2 +verilator+quiet >"$log" 2>&1 || status=$?
-    last=$(grep -vE "$simulator" "$log" | tail -1 || true)
-    unparsed=$(grep -vE "$known" "$log" | grep -vE "$simulator" | grep -vE "$assertion" || true)
-    first_error=$(grep -m 1 -E '^ERROR at |%Error' "$log" || true)
-    if [ $status -eq 124 ]; then
-        verdict=TIMEOUT
-    elif [ -n "$unparsed" ]; then
-        echo "$unparsed" | head -5
-        verdict=UNKNOWN
-    elif grep -qE "$assertion" "$log"; then
-        verdict=ASSERT
-    elif [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE '^BENCH FAIL|^ERROR at ' "$log"; then
-        verdict=PASS
-    elif [ $status -eq 0 ] && [[ $last == "BENCH FAIL"* ]]; then
-        verdict=FAIL
-    else
-        verdict=UNKNOWN
-    fi
+    sources=("${bench_sources[@]}")
+    add_design "$@" && build "$folder"
 }
 
 # Builds the design as it stands and runs every seed, all of which must pass
 check_design() {
     local folder=$1
-    local failed=0
-    local start seed
+    local start
     start=$(date +%s)
-    build "$folder" || return 1
+    build_design "$folder" || return 1
     echo "survivors: design built in $(( $(date +%s) - start )) s"
-    for seed in "${seeds[@]}"; do
-        start=$(date +%s)
-        run "$folder" "$seed"
-        grep -E '^survivor_tb: ' "$folder/seed_$seed.log" | grep -vE ': seed ' || true
-        grep -m 10 -E '^ERROR at |%Error' "$folder/seed_$seed.log" || true
-        echo "survivors: design, seed $seed: $verdict in $(( $(date +%s) - start )) s"
-        [ "$verdict" = PASS ] || failed=1
-    done
-    return $failed
+    run_all "$folder" design
 }
 
 case $mode in
@@ -144,7 +60,7 @@ case $mode in
             edited=$($mutate "$number" "$root/rtl" "$folder/rtl") || { echo "$edited"; failed=1; continue; }
             copy=$(ls "$folder"/rtl/*.v)
             start=$(date +%s)
-            if ! build "$folder" "$copy"; then
+            if ! build_design "$folder" "$copy"; then
                 echo "survivors: mutant $number: ERROR, the copy did not build"
                 failed=1
                 continue
