@@ -106,3 +106,5 @@ T16,hpb_top,build at 8.00 ns,e76160b,0.481,0.000,,0,,475527,"synthesis to GDS on
 S18,hpb_top,sign-off (record),e76160b,0.9511,,0.0499,0,0,478864,"signoff run hpb_top --record on the working build (T16): SIGNOFF PASS, 30 checks, levels on S16; block 109.65 mW, top clock 11.01 mW, 75,256 cells over all levels; mutants 90% overall and 70% control, two new survivors (pair gate clear term stuck at 1, d2_valid stuck at 1 in drain_done)"
 S19,hpb_top_125,sign-off (record),e76160b,0.4811,,0.0499,0,0,478864,"signoff run hpb_top_125 --record on the same layout: SIGNOFF PASS, 30 checks, levels on S17; period 8.00 ns; block 116.01 mW and top clock 11.63 mW at 125 MHz; worst setup the skid header pointer to in_ready"
 W14,both,own checks and hand-off,e76160b,0.240,,0.033,,,,"the make signoff steps after the sign-off runs, one by one on the working build of S16 to S19: every step passed; flat +0.710 / +0.033 ns at 8.47 ns and +0.240 / +0.033 ns at 8.00 ns; insertion 2.435 to 4.027 ns; bank leads at slow 0.863, 0.875, 0.549, 0.698 ns (0.271 ns or more at fast); clock spread 0.433 ns; clock pin slew 0.107 ns at typical; hold and delay cells 1.66% and 1.60%; IR 0.252% / 0.258%; antenna worst 178.90 and 174.58 of 200; scan chains 839 and 1,387/1,386/1,386/96 shift; bank clear on RTL and final netlist; hand-off on a484fab and compare-views pass, at most 1 ps optimistic"
+C14,both,test (CI),d5a04ab,,,,,,,"clean-checkout CI run, empty HOME, 8 sign-off cores beside the hand-off of W14: every step passed in 828 s (rc 0)"
+C15,both,test (CI),f6def4e,,,,,,,"clean-checkout CI run, empty HOME, 8 sign-off cores: every step passed in 867 s (rc 0), the survivor bench and its mutated copies among them"

@@ -318,10 +318,10 @@ placement with the floorplan and scan checks, the approved-cell count and
 its check on a bad netlist, `signoff run --early` at all four
 configurations, the four-state reset simulation, the reset-phase testbench
 of the readout FIFO, the entry gate checks, the scan shift simulation and
-the bank clear bench on the RTL, each own check with its test on a bad
-input. A clean checkout with an empty HOME ran it in 10 min 23 s (run C12,
-commit 7239122), and, with four sign-off cores beside two flow runs, in
-15 min 32 s (run C13, commit 502f73f).
+the bank clear and survivor benches on the RTL with their runs on broken
+and mutated copies, each own check with its test on a bad input. A clean checkout with an empty HOME ran it in 10 min 23 s for
+release 1.2 (run C12, commit 7239122) and in 14 min 27 s with the checks
+of release 1.3 (run C15, commit f6def4e).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
@@ -369,10 +369,10 @@ flat-timing-125`.
 | Folder | Content |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | The self-checking top-level testbench, the readout FIFO's reset-phase testbench, the directed entry gate bench and its gate checks, the bank clear bench |
+| `tb/` | The self-checking top-level testbench, the readout FIFO's reset-phase testbench, the directed entry gate bench and its gate checks, the partition's bank clear and survivor benches with their shared part (`tb/part_bench.svh`) and the survivor bench's gate checker |
 | `model/` | Reference model and its unit tests, case generator |
 | `tests/cases/` | Test inputs written by the project |
-| `tests/power/`, `tests/gating/`, `tests/bank_clear/` | Load-share monitor and its generator, entry gate runs and their broken copies, bank clear runs and the broken histogram |
+| `tests/power/`, `tests/gating/`, `tests/bank_clear/`, `tests/survivors/` | Load-share monitor and its generator, entry gate runs and their broken copies, bank clear runs and the broken histogram, survivor runs and the mutated RTL copies (build steps shared in `tests/part_bench.sh`) |
 | `doc/` | Specification, interface definition, design review, integration notes |
 | `flow/` | ORFS configuration, constraints and the project's Tcl stages |
 | `scripts/` | Approved-cell list and count, own checks, power breakdown, SRAM path, drive and stage bank reports, hand-off, pictures |
