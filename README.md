@@ -73,8 +73,9 @@ The changes from release 1.2 are these, each with its reason.
   grades), `make drive-report` (cells by drive on every setup path within
   a tenth of the period at 125 MHz), `make bank-paths` (a stage's bank
   leads), and flat timing at 125 MHz (`make flat-timing-125`).
-- CI runs `signoff run --early` at all four configurations and the bank
-  clear test with its failure test.
+- CI runs `signoff run --early` at all four configurations, the bank
+  clear bench with its failure test and the survivor bench with its
+  mutated copies.
 
 ### Status of release 1.3
 
@@ -113,8 +114,9 @@ Still open in release 1.3:
 
 - The release run: one `make signoff` from a clean checkout with
   `--release` at all four configurations, its record and the hand-off
-  package from it. Until it is made, the integration notes describe
-  release 1.2.
+  package from it. Until it is made, sections 1 to 8 of the integration
+  notes give release 1.2's figures, and section 9 those of this working
+  build at both grades.
 - Pair 1's banks lead their capture registers by 0.549 and 0.698 ns at
   slow, short of the derived 0.72 ns: its gate lies at the far end of the
   register trunk, and no earlier net gains it 0.1 ns. Its read path keeps
