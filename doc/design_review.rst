@@ -324,7 +324,8 @@ unit tests and directed case by ``make test``.
        section 14.3), and the flow builds the bank clocks towards it.
      - Sign-off setup at slow in ``hpb_part_125`` on the read-data capture
        registers (``make sram-inputs``), and the leads at every corner
-       from ``make bank-clock``, in runs S17 and W14.
+       from ``make bank-clock``, in runs S17 and W14 on the working build and
+       in the release run SO8.
    * - DR-20
      - medium
      - Paying the lead by delaying registers fails a kept target: the
@@ -339,7 +340,7 @@ unit tests and directed case by ``make test``.
        none fell short, so no source was duplicated.
      - ``make sram-inputs`` at both grades, sign-off setup and hold at both
        grades, ``make clock-spread`` and the hold-buffer share, in runs
-       S16, S17 and W14.
+       S16, S17 and W14 and in the release run SO8.
    * - DR-21
      - medium
      - A bank gate enable registered a cycle early could be wrong in the
@@ -353,7 +354,8 @@ unit tests and directed case by ``make test``.
      - ``make bank-clear`` on the RTL and ``make bank-clear-netlist`` on the
        final partition netlist, from random SRAM contents, after a reset
        and after a reset in mid-drain, which fails on enables that leave
-       out the clear (``make test-bank-clear``), in run W14. The test
+       out the clear (``make test-bank-clear``), in run W14 and in the
+       release run SO8. The test
        cannot tell a reset value of 0 from 1. A checker bound into the
        histogram (``make survivors``) requires every pair clock edge to
        have a possible access, and fails on the enable's clear term stuck
@@ -367,4 +369,5 @@ unit tests and directed case by ``make test``.
      - The freeze is lifted also for the readout FIFO's entry gating, if
        the 1.3 power figure calls for it.
      - Sign-off ``clock_power_mw`` at ``hpb_top``: 11.01 mW of 12.0 mW at
-       118 MHz in run S18, so the FIFO entries stay ungated.
+       118 MHz in run S18 and in the release run SO8, so the FIFO entries stay
+       ungated.

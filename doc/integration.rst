@@ -8,9 +8,11 @@ Larvikite-HPB integration notes
 =================================
 
 ``hpb_top`` is delivered as a hard macro. The figures below come from run
-SO7 (``make signoff`` from a clean checkout of the release 1.2 commit),
-whose sign-off runs of both levels pass with the release bars. Each table
-names the part of that run that measured it.
+SO8 (``make signoff`` from a clean checkout of the release 1.3 commit),
+whose sign-off runs of both levels at both grades pass with the release
+bars. Each table names the part of that run that measured it. Figures
+that depend on the grade are given at 118 MHz, the grade of every
+release, and section 9 gives both grades side by side.
 
 1. Block
 ========
@@ -66,9 +68,12 @@ given in the table below (sign-off ``ir``, static, at typical activity).
 =========  ================  ================  ==========
 Rail       Partition         Top               Sum
 =========  ================  ================  ==========
-``VDD``    0.186%            0.107%            0.293%
-``VSS``    0.207%            0.098%            0.304%
+``VDD``    0.186%            0.066%            0.252%
+``VSS``    0.194%            0.064%            0.258%
 =========  ================  ================  ==========
+
+At 125 MHz the sign-off runs of both levels give 0.197% and 0.070% on
+``VDD`` (0.267% summed) and 0.205% and 0.068% on ``VSS`` (0.273%).
 
 2. Clocks
 =========
@@ -78,7 +83,8 @@ The clocks and resets that the chip supplies are given in the table below.
 ================  ==========  =========================================================
 Pin               Edge        Requirement
 ================  ==========  =========================================================
-``clk_core``      south       118 MHz (8.47 ns), 40 ns in scan shift
+``clk_core``      south       118 MHz (8.47 ns) or, in the 125 MHz grade,
+                              125 MHz (8.00 ns); 40 ns in scan shift
 ``clk_rd``        north       100 MHz (10.0 ns) from the DMA side, asynchronous to
                               ``clk_core``, 40 ns in scan shift
 ``rst_core_n``    south       active low, asynchronous, at least 40 ns with both
@@ -101,28 +107,30 @@ clock tree path of each clock pin, the mean arrival at the port registers
 ==============  ========  ========  ========  ===========================
 Clock           slow      typical   fast      Liberty, slow (max / min)
 ==============  ========  ========  ========  ===========================
-``clk_core``    3.965 ns  2.458 ns  1.640 ns  3.947 / 3.526 ns
-``clk_rd``      0.651 ns  0.406 ns  0.268 ns  0.528 / 0.467 ns
+``clk_core``    3.657 ns  2.265 ns  1.507 ns  3.612 / 3.233 ns
+``clk_rd``      0.629 ns  0.392 ns  0.261 ns  0.536 / 0.481 ns
 ==============  ========  ========  ========  ===========================
 
 ``clk_core`` reaches every flop and SRAM clock pin of the block between
-2.980 and 4.378 ns after the pin at the slow corner, within the 5.1 ns cap,
-through both levels (own check ``make insertion-delay``, flat). Release
-1.2 builds the trees from smaller buffers, so these arrivals are about
-1.5 ns later than in release 1.1 (2.455 ns mean at slow).
+2.435 and 4.027 ns after the pin at the slow corner, within the 5.1 ns cap,
+through both levels (own check ``make insertion-delay``, flat). The
+arrivals do not depend on the grade. They are about 0.3 ns earlier than
+in release 1.2 (3.965 ns mean at slow), whose trees were built for
+8.47 ns, and about 1.2 ns later than in release 1.1 (2.455 ns), whose
+trees were built almost wholly from the largest buffer.
 
 2.2 Balancing the neighbours
 ----------------------------
 
 The chip must clock the neighbours' registers that exchange data with the
 block at the block's port-register arrival, that is, at the arrival of
-``clk_core`` at the block pin plus the figure of section 2.1 (3.965 ns at
+``clk_core`` at the block pin plus the figure of section 2.1 (3.657 ns at
 slow), and likewise for ``clk_rd``. A tree builder that reads the Liberty's
 clock tree path does this. Where the chip balances its neighbours' own sinks
 to the full 5.1 ns insertion figure, the block's ``clk_core`` pin must be
-driven about 1.14 ns at slow after the neighbours' clock pins. A chip tree
+driven about 1.44 ns at slow after the neighbours' clock pins. A chip tree
 that clocks the block pin together with the neighbours' pins leaves the
-block's registers about 1.1 ns early, and the port budgets do not then hold.
+block's registers about 1.4 ns early, and the port budgets do not then hold.
 
 3. Port timing
 ==============
@@ -164,22 +172,23 @@ internal clock paths start from an ideal edge. The raw views are
 therefore optimistic by the amounts in the table below, each the raw
 view's worst slack at a port less the block's, the largest over the
 ports of the group, in ps, under the hand-off SDC, from ``make
-compare-views`` on the release 1.2 hand-off (``view_comparison_raw.txt``,
-run SO7). Functional and shift mode give the same figures for these
-groups. The release 1.1 views were optimistic before correction by up to
-236.6 ps (lane hold at slow).
+compare-views`` on the release 1.3 hand-off (``view_comparison_raw.txt``,
+run SO8, written with the 118 MHz period). Functional and shift mode give
+the same figures for these groups. Before correction, the release 1.2
+views were optimistic by up to 320.1 ps (lane setup at slow) and the
+release 1.1 views by up to 236.6 ps (lane hold at slow).
 
 =========  ==============================  =====  ======  =======  ======
 Level      Port group                      Check  Slow    Typical  Fast
 =========  ==============================  =====  ======  =======  ======
-hpb_top    lane (``ev0_*``, ``ev1_*``)     setup  320.1   207.1    145.4
-hpb_top    lane                            hold   315.3   179.4    107.6
-hpb_top    readout (``ro_*``)              setup  158.6   97.8     66.0
-hpb_top    readout                         hold   96.5    55.2     29.2
-hpb_part   queue (``q_*``)                 setup  110.4   78.3     60.3
-hpb_part   queue                           hold   231.7   133.4    79.1
-hpb_part   drain (``dr_*``)                setup  169.5   113.2    80.6
-hpb_part   drain                           hold   218.5   125.9    75.3
+hpb_top    lane (``ev0_*``, ``ev1_*``)     setup  228.8   156.4    112.4
+hpb_top    lane                            hold   299.4   164.9    96.7
+hpb_top    readout (``ro_*``)              setup  172.9   107.2    71.2
+hpb_top    readout                         hold   84.5    48.1     26.7
+hpb_part   queue (``q_*``)                 setup  89.6    69.6     58.8
+hpb_part   queue                           hold   216.0   113.7    63.1
+hpb_part   drain (``dr_*``)                setup  128.1   99.2     75.0
+hpb_part   drain                           hold   191.2   100.7    56.5
 =========  ==============================  =====  ======  =======  ======
 
 Every port is therefore corrected by a measured amount, the block's
@@ -192,13 +201,13 @@ transitions of the standard-cell tables and the midpoints between them,
 15 points from 0.0186 to 2.5074 ns, and each is corrected by the amount
 measured there with ``set_input_transition``. A view stands for an input
 by its pin capacitance, so a driving cell's delay into a long port wire
-reads longer in the view than in the block (about 0.07 ns at the top's
-``scan_in[2]`` at slow with ``sg13g2_buf_4``). Where the hand-off driving
+reads longer in the view than in the block (up to about 0.08 ns at the
+top's ``scan_in[7]`` at slow with ``sg13g2_buf_4``). Where the hand-off driving
 cell then needs a larger value than the table gives, the whole table is
 raised by the difference, so a view is optimistic neither with that
 driving cell nor at a set input transition. It is then pessimistic by
-that difference at the other, up to 72 ps at the top's ``scan_in[2]``
-(hold) and 4 ps at the partition. The corrections, tables and raises are listed
+that difference at the other, up to 80 ps at the top's ``scan_in[7]``
+(setup, slow) and 5 ps at the partition. The corrections, tables and raises are listed
 in ``LEVEL_liberty_corrections.txt``. The release 1.1 views predate the
 tables and carried scalar input values corrected at the hand-off SDC alone.
 
@@ -210,7 +219,7 @@ port. The hand-off condition is the hand-off SDC as delivered (derates
 at which the corrections are measured. The doubled condition puts 20 fF
 on every output and gives every data input a ``set_input_transition`` of
 twice the transition that ``sg13g2_buf_4`` gives it in the flat block,
-for each edge (0.05 to 1.05 ns at slow), while the clock inputs keep the
+for each edge (0.03 to 0.42 ns at slow on the release 1.3 views), while the clock inputs keep the
 driving cell. No correction is measured at the doubled condition. There
 the timer reads each output table between its load points, 1 and 93.6 fF,
 and each input table between two points of the sweep, in both cases by
@@ -222,18 +231,18 @@ The table below gives the largest optimism at any port, view less flat
 slack in ps, at the worst corner and mode. The release 1.1 views pass at
 the hand-off condition and fail at the doubled one, at their inputs'
 setup, because their scalar values ignore the slower transition. The
-release 1.2 views pass at both (run SO7). The reset inputs' hold is not
-timed, because the SDC cuts it.
+release 1.2 views (run SO7) and the release 1.3 views (run SO8) pass at
+both. The reset inputs' hold is not timed, because the SDC cuts it.
 
-=========  =========  ===========================  ===========================
-Level      Condition  Release 1.1 views            Release 1.2 views
-=========  =========  ===========================  ===========================
-hpb_part   hand-off   0.0                          0.0
-hpb_part   doubled    45.0 (``q_data[14]`` setup)  1.0 (drain output setup)
-hpb_top    hand-off   0.0                          0.0
-hpb_top    doubled    202.0 (``scan_in[1]``        1.0 (scan input setup)
+=========  =========  ===========================  ========================  ========================
+Level      Condition  Release 1.1 views            Release 1.2 views         Release 1.3 views
+=========  =========  ===========================  ========================  ========================
+hpb_part   hand-off   0.0                          0.0                       0.0
+hpb_part   doubled    45.0 (``q_data[14]`` setup)  1.0 (drain output setup)  1.0 (drain output setup)
+hpb_top    hand-off   0.0                          0.0                       0.0
+hpb_top    doubled    202.0 (``scan_in[1]``        1.0 (scan input setup)    1.0 (scan input setup)
                       setup), 23.3 at the lanes
-=========  =========  ===========================  ===========================
+=========  =========  ===========================  ========================  ========================
 
 Earlier comparisons showed the top's shift view 1.9 ns optimistic at the
 scan outputs. Of that, 1.715 ns came from the flat reference, which read
@@ -281,9 +290,9 @@ pattern through every chain in a simulation of the final netlists).
 =========  ============  ===========  ==============
 Chains     Clock         Level        Length (flops)
 =========  ============  ===========  ==============
-0 to 7     ``clk_core``  partitions   838 each
-8, 9       ``clk_core``  top          1,381 each
-10         ``clk_core``  top          1,380
+0 to 7     ``clk_core``  partitions   839 each
+8          ``clk_core``  top          1,387
+9, 10      ``clk_core``  top          1,386 each
 11         ``clk_rd``    top          96
 =========  ============  ===========  ==============
 
@@ -294,27 +303,32 @@ Chains 0 and 1 belong to ``u_part0``, 2 and 3 to ``u_part1``, 4 and 5 to
 ========
 
 At the sustained workload of the testbench (1.94 events per cycle) and
-the typical corner, the block takes 111.62 mW (sign-off ``power`` of the
-top, which counts each partition at its own run's figure). The groups are
-given in the table below in mW, by ``make power-breakdown``. Leakage is
-under 0.01 mW at typical.
+the typical corner, the block takes 109.65 mW at 118 MHz (sign-off
+``power`` of ``hpb_top``, which counts each partition at its own run's
+figure) and 116.01 mW at 125 MHz (``hpb_top_125``, section 9). The groups
+at 118 MHz are given in the table below in mW, by ``make
+power-breakdown``. Leakage is under 0.01 mW at typical.
 
 ====================  ==============  ===========  =========================
 Group                 Each partition  Top's own    Block (four partitions
                                                    and the top)
 ====================  ==============  ===========  =========================
-Clock network         4.296           11.156       28.34
-Sequential            7.682           20.468       51.19
-Combinational         3.557           6.465        20.69
-SRAMs                 0.386           9.853        11.40
-Total                 15.921          47.941       111.62
+Clock network         3.646           11.010       25.59
+Sequential            7.633           20.508       51.04
+Combinational         3.708           6.792        21.62
+SRAMs                 0.386           9.854        11.40
+Total                 15.372          48.164       109.65
 ====================  ==============  ===========  =========================
 
 In release 1.1 the block took 149.45 mW, of which 59.4 mW was clock
 network. Release 1.2 gates the clock of the top's queue entries and of
 each partition's intake FIFO and drain buffer entries, which are loaded
 in about 11% and 1% of the workload's cycles, and builds both trees from
-buffers sized to their loads. The clock gates' enables follow the event
+buffers sized to their loads. In release 1.2 the block took 111.62 mW,
+with 28.34 mW of clock network; release 1.3 opens each bank pair's clock
+gate from a registered enable and rebuilds the trees against 8.00 ns,
+with fewer of the largest buffers in the partition (15 ``sg13g2_buf_16``
+against 48). The clock gates' enables follow the event
 rate, so a workload with more events per cycle takes more power in the
 gated registers.
 
@@ -335,12 +349,12 @@ Check                                  Layout                      Run
 =====================================  ==========================  ==================================
 The flow's ``check_antennas``          every routed database       each routing stage, after repair
                                                                    with a 10% ratio margin
-Sign-off ``antenna`` (the same rule    final database, each level  sign-off, SO7
+Sign-off ``antenna`` (the same rule    final database, each level  sign-off, SO8
 in the technology LEF)
 The kit's KLayout antenna deck         final GDS, each level, the  sign-off ``drc`` check, item
-(``antenna.drc`` of the installed      partition merged into the   ``own/antenna``, SO7
+(``antenna.drc`` of the installed      partition merged into the   ``own/antenna``, SO8
 kit, as installed)                     top's
-Antenna margin, every net, 10% below   final database, each level  ``make antenna-margin``, SO7
+Antenna margin, every net, 10% below   final database, each level  ``make antenna-margin``, SO8
 each required ratio                    (partition pins through
                                        the LEF at the top)
 =====================================  ==========================  ==================================
@@ -354,10 +368,11 @@ reads ``check_antennas -verbose`` over the whole block and puts an
 ``sg13g2_antennanp`` beside every gate pin within 10% of a required ratio,
 whose 2.02 um2 of diffusion puts the pin under the diffusion rule, and
 routes those nets again, in rounds until no such pin is left. On the
-release layouts the partition stage placed 12 diodes and the top's 6, and
-the margin check then finds no net above 90% of a required ratio: the
-worst are 177.94 against 200 in the partition and 178.12 against 200 at
-the top. Every net that touches a partition pin at the top is among those
+release 1.3 layouts the partition stage placed 10 diodes and the top's 8,
+each in one round, and the margin check then finds no net above 90% of a
+required ratio: the worst are 178.90 against 200 in the partition and
+174.58 against 200 at the top (release 1.2: 12 and 6 diodes, 177.94 and
+178.12). Every net that touches a partition pin at the top is among those
 checked. Release 1.1 repaired four named partition nets by a metal-only
 stage on its database; that stage was retired with the new layouts of
 release 1.2.
@@ -396,7 +411,9 @@ Netlists                    From the final database: logical (without fill and
 SPEF, slow, typ, fast       Sign-off's extraction, with the capacitance taken
                             1.12 times at slow and 0.88 times at fast.
 SDC, func and shift         Generated from ``flow/constraints/`` with the clock
-                            reference as numbers (section 3).
+                            reference as numbers (section 3). The
+                            ``clk_core`` period is read from the Tcl
+                            variable ``CORE_PERIOD`` (section 9).
 Approved-cell report        Every master with its count at each level and over
                             all levels, the rule that derives the approved list
                             from the installed kit's Liberty, and the count
@@ -411,10 +428,10 @@ CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) or ``fast``
 
 Release 1.3 adds a 125 MHz grade of ``clk_core`` (8.00 ns) on one layout
 with the same outline, pins and macro placement, and keeps 118 MHz
-(specification, section 14). Until its release run is made, the sections
-above describe release 1.2. The figures below come from the working build
-of commit e76160b: sign-off runs S16 to S19 and the own checks of run
-W14.
+(specification, section 14). The figures below come from run SO8: its
+sign-off runs at ``hpb_part`` and ``hpb_top`` (8.47 ns) and
+``hpb_part_125`` and ``hpb_top_125`` (8.00 ns), and its flat timing at
+both periods.
 
 =========================================  ====================  ====================
 Figure                                     118 MHz (8.47 ns)     125 MHz (8.00 ns)

@@ -108,3 +108,4 @@ S19,hpb_top_125,sign-off (record),e76160b,0.4811,,0.0499,0,0,478864,"signoff run
 W14,both,own checks and hand-off,e76160b,0.240,,0.033,,,,"the make signoff steps after the sign-off runs, one by one on the working build of S16 to S19: every step passed; flat +0.710 / +0.033 ns at 8.47 ns and +0.240 / +0.033 ns at 8.00 ns; insertion 2.435 to 4.027 ns; bank leads at slow 0.863, 0.875, 0.549, 0.698 ns (0.271 ns or more at fast); clock spread 0.433 ns; clock pin slew 0.107 ns at typical; hold and delay cells 1.66% and 1.60%; IR 0.252% / 0.258%; antenna worst 178.90 and 174.58 of 200; scan chains 839 and 1,387/1,386/1,386/96 shift; bank clear on RTL and final netlist; hand-off on a484fab and compare-views pass, at most 1 ps optimistic"
 C14,both,test (CI),d5a04ab,,,,,,,"clean-checkout CI run, empty HOME, 8 sign-off cores beside the hand-off of W14: every step passed in 828 s (rc 0)"
 C15,both,test (CI),f6def4e,,,,,,,"clean-checkout CI run, empty HOME, 8 sign-off cores: every step passed in 867 s (rc 0), the survivor bench and its mutated copies among them"
+SO8,both,make signoff (release 1.3),834c9be,0.240,,0.033,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 12 sign-off cores, 168 min 24 s: every step passed; signoff run --release SIGNOFF PASS at hpb_part (30 checks), hpb_part_125 (30), hpb_top (31) and hpb_top_125 (31), record agreeing with S16 to S19; setup +0.467/+0.951 ns at 8.47 ns and +0.240/+0.481 ns at 8.00 ns (partition/top), hold +0.033/+0.050 ns; block 109.65 mW at 118 MHz and 116.01 mW at 125 MHz; netlists, DEF, power tables, view comparison and excerpts equal to the working build (S16 to S19, W14)"

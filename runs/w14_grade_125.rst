@@ -115,7 +115,8 @@ Not done or open
 
 - Sign-off ran with ``--record`` in the working build, not with
   ``--release`` from a clean checkout. The release run of ``make signoff``
-  is still to be made.
+  followed as run SO8 (``runs/so8_release.rst``) and gave the same
+  figures.
 - Pair 1's lead (0.549 ns) is short of the derived 0.72 ns.
 - ``make drive-report`` lists drive-1 cells on 72 of the partition's 88
   and all 162 of the top's setup paths within 0.8 ns at 8.00 ns.

@@ -10,25 +10,29 @@ with 20 SRAM macros, from the yield-approved subset of the standard cells.
 
 <img src="runs/hpb_top_clock.png" width="300" alt="Routed hpb_top: spine cell density and clock trees">
 
-The routed top (2,097.36 x 3,073.50 um) of the release 1.3 working build
-with the cell density of its spine in grey, the `clk_core` tree in red and
+The routed top (2,097.36 x 3,073.50 um) of release 1.3 with the cell density of its spine in grey, the `clk_core` tree in red and
 the `clk_rd` tree in blue (the trunk wide, leaf nets faint, buffers as
 dots), and the four partitions and four table SRAMs. It is drawn by `make
-picture-top` from the top of run T16; the routed partition of run R19 is
-in `runs/hpb_part_routed.png`.
+picture-top` from the top of run T16 on the working build, whose final DEF
+run SO8 rebuilt byte for byte; the routed partition of run R19 is in
+`runs/hpb_part_routed.png`.
 
-## Release 1.3 (built in the working build, not yet released)
+## Release 1.3
 
-Release 1.3 adds a 125 MHz grade of `clk_core` (8.00 ns) and keeps the
-118 MHz grade signed off, on one layout with the release 1.2 outlines,
-pins and macro placement. Its design, flow and sign-off configurations
-are on main; the RTL is frozen again at commit e76160b, the last change
-to `rtl/`. The working build of that design gives SIGNOFF PASS at all four
-configurations and passes every own check, the hand-off and the view
-comparison (runs R19, T16, S16 to S19 and W14). The release run, one
-`make signoff` from a clean checkout, has not been made, so release 1.3 is
-not released. Release 1.2 remains commit 7239122 and builds from that
-commit.
+Release 1.3 is commit 834c9be for its design, flow and sign-off
+configurations; later commits change only documents, run records and
+`.ci/run`, which now calls `make test`, the test command below, in place
+of its alias `make ci`. It adds a 125 MHz grade of `clk_core` (8.00 ns) and keeps the 118 MHz grade
+signed off, on one layout with the release 1.2 outlines, pins and macro
+placement. `make signoff` from a clean checkout of that commit, with
+`build/` an empty folder and an empty HOME, built both levels and gave
+SIGNOFF PASS with `signoff run --release` at `hpb_part` (30 checks),
+`hpb_top` (31), `hpb_part_125` (30) and `hpb_top_125` (31), and
+every own check, the hand-off and the view comparison passed (run SO8,
+`runs/so8_release.rst`, 168 min 24 s). The RTL is frozen again at commit
+e76160b, the last change to `rtl/`. Release 1.2 is commit 7239122 and
+builds from that commit; release 1.1 is commit a2471c9 and release 1.0
+commit 646ddf8.
 
 The changes from release 1.2 are these, each with its reason.
 
@@ -79,48 +83,54 @@ The changes from release 1.2 are these, each with its reason.
 
 ### Status of release 1.3
 
-Figures in this section come from the working build of commit e76160b
-(flow runs R19 and T16), signed off by runs S16 to S19 with `signoff run
---record`, and from the own checks, hand-off and view comparison of run
-W14; `runs/runs.csv` lists each run. The target table of release 1.3 and
-its figures are given below.
+Figures in this section come from run SO8 on commit 834c9be. Its sign-off
+figures agree with `runs/signoff.csv`, written by runs S16 to S19 on the
+working build, and its final netlists, DEF files, power tables, view
+comparison and excerpts are byte for byte those of the working build.
+`runs/runs.csv` lists every run, and
+`runs/so8_release.rst` gives the before-and-after table of every target,
+the bank clock leads, the SRAM input paths and the worst paths of each
+grade.
 
-| Figure | Release 1.2 (SO7) | Release 1.3 target | Working build | Run |
-|---|---|---|---|---|
-| `hpb_part_125`, `hpb_top_125` | not run | SIGNOFF PASS with `--release`, `period_ns` 8.00 | SIGNOFF PASS, 29 and 30 checks, `period_ns` 8.00 (without `--release`, which needs the clean run) | S17, S19 |
-| Setup and hold at 125 MHz, every corner and mode | not run | met at both levels and flat | partition +0.240 / +0.033 ns, top +0.481 / +0.050 ns, flat +0.240 / +0.033 ns | S17, S19, W14 |
-| Worst setup at 118 MHz, partition and top | +0.017 and +0.091 ns | at least +0.40 ns | +0.467 and +0.951 ns (flat +0.710 ns) | S16, S18, W14 |
-| Bank SRAM clock lead, slow | 0.108 ns | 0.72 ns as derived (specification, section 14.3) | 0.863, 0.875, 0.549, 0.698 ns; pair 1 short of the derived lead, its read path +0.240 ns at 8.00 ns | W14, S17 |
-| Data-net transition, every corner | up to 1.64 ns at slow | within the SDC's 1.0 ns | within it at every corner and mode at all four configurations (sign-off `electrical`) | S16 to S19 |
-| Power at 118 MHz: block, partition clock, top clock | 111.62, 4.30, 11.16 mW | within 128, 6.0, 12.0 mW | 109.65, 3.65, 11.01 mW | S16, S18 |
-| Power at 125 MHz: block, partition, partition clock, top clock | not run | reported | 116.01, 16.27, 3.86, 11.63 mW | S17, S19 |
+Closed:
 
-Every release 1.2 target stays met by the 118 MHz configurations in the
-working build: flat timing, `clk_core` insertion 2.435 to 4.027 ns (limit
-5.1 ns), every bank clock ahead of its capture registers at every corner
-(0.271 ns or more at fast), register clock spread 0.433 ns (under 0.5 ns),
-register clock pin slew at most 0.107 ns at typical, hold cells 1.66% and
-1.60% of cell area, IR sum 0.252% VDD and 0.258% VSS, TopMetal2 spacing
-clean, antenna margin (worst 178.90 and 174.58 of 200), scan shift on the
-final netlists (partition chains of 839, top chains of 1,387, 1,386,
-1,386 and 96), four-state reset simulation, entry gate checks, 0 cells
-outside the approved list, 1.9393 events per cycle on the locked bench,
-the outline goals, the bank clear test on the final partition netlist,
-and the hand-off with `make compare-views` at both conditions. The
-partition's tree holds 302 buf_4, 66 buf_8 and 15 buf_16, the top's 537,
-144 and 118 (`make power-breakdown`).
+- `hpb_part`, `hpb_top` (8.47 ns) and `hpb_part_125`, `hpb_top_125`
+  (8.00 ns, `period_ns` goal): SIGNOFF PASS from `signoff run --release`,
+  every check in func and shift at the slow, typical and fast corners,
+  the outline and power goals, the record and, at the tops, `levels` on
+  the partition's run of the same grade.
+- Setup at 118 MHz: +0.467 ns in the partition and +0.951 ns at the top
+  (release 1.2: +0.017 and +0.091 ns), at least the +0.40 ns of the
+  release 1.3 target; flat +0.710 ns.
+- Setup and hold at 125 MHz with OCV at every corner and mode: partition
+  +0.240 / +0.033 ns, top +0.481 / +0.050 ns, flat +0.240 / +0.033 ns.
+- Data-net transition within the SDCs' 1.0 ns at every corner and mode
+  of all four configurations (sign-off `electrical`); release 1.2 had up
+  to 1.64 ns in the partition at slow.
+- Power at 118 MHz: block 109.65 mW, partition clock 3.65 mW, top clock
+  11.01 mW, within 128, 6.0 and 12.0 mW. At 125 MHz: block 116.01 mW,
+  partition 16.27 mW (clock 3.86 mW), top clock 11.63 mW, by group in
+  `runs/so8_release.rst`.
+- Every release 1.2 target at 118 MHz: flat timing, `clk_core` insertion
+  2.435 to 4.027 ns (limit 5.1 ns, the partition's own part at most
+  2.164 ns, within its planned 2.40 ns), each bank clock ahead of its
+  capture registers at every corner, register clock spread 0.433 ns
+  (under 0.5 ns), register clock pin slew 0.107 ns at typical, hold and
+  delay cells 1.66% and 1.60%, IR sum 0.252% VDD and 0.258% VSS,
+  TopMetal2 spacing, antenna margin (worst 178.90 and 174.58 of 200),
+  scan shift, four-state reset, entry gate checks, 0 unapproved cells,
+  1.9393 events per cycle on the locked bench, the outline goals, the
+  hand-off and `make compare-views` at both conditions.
+- The bank clear test from random SRAM contents passes on the RTL and the
+  final partition netlist (`make bank-clear`, `make bank-clear-netlist`).
 
-Still open in release 1.3:
+Still open:
 
-- The release run: one `make signoff` from a clean checkout with
-  `--release` at all four configurations, its record and the hand-off
-  package from it. Until it is made, sections 1 to 8 of the integration
-  notes give release 1.2's figures, and section 9 those of this working
-  build at both grades.
 - Pair 1's banks lead their capture registers by 0.549 and 0.698 ns at
-  slow, short of the derived 0.72 ns: its gate lies at the far end of the
-  register trunk, and no earlier net gains it 0.1 ns. Its read path keeps
-  +0.240 ns at 8.00 ns, above the derivation's 0.1 ns margin.
+  slow, short of the derived 0.72 ns (specification, section 14.3): its
+  gate lies at the far end of the register trunk, and no earlier net
+  gains it 0.1 ns. Its read path keeps +0.240 ns at 8.00 ns, above the
+  derivation's 0.1 ns margin; pair 0 leads by 0.863 and 0.875 ns.
 - Paths within a tenth of the period at 8.00 ns still hold drive-1 cells:
   72 of the partition's 88 and all 162 of the top's (`make drive-report`),
   each within the 1.0 ns transition limit.
@@ -138,12 +148,54 @@ Still open in release 1.3:
   sign-off bench, and the draw's figures stay as measured.
 - The readout FIFO and the dispatch slot store stay ungated; the top's
   clock goal at 118 MHz is met without them (11.01 of 12.0 mW).
+- The top's sign-off reads the partition by the flow's views; flat timing
+  covers the paths across the partition ports at both grades and passes.
+- The hand-off views are corrected and compared at 8.47 ns; their arcs do
+  not depend on the period, but `make compare-views` was not run at
+  8.00 ns.
+
+The targets of the specification and of releases 1.2 and 1.3 are given in
+the table below, with release 1.2's figures (run SO7) and release 1.3's at
+both grades (run SO8).
+
+| Target | Specification or release target | Release 1.2 | Release 1.3, 118 MHz | Release 1.3, 125 MHz |
+|---|---|---|---|---|
+| Sign-off with `--release` | SIGNOFF PASS at each configuration | `hpb_part`, `hpb_top` | `hpb_part`, `hpb_top` | `hpb_part_125`, `hpb_top_125`, `period_ns` 8.00 |
+| Setup, partition / top, slow | met; at 118 MHz at least +0.40 ns | +0.017 / +0.091 ns | +0.467 / +0.951 ns | +0.240 / +0.481 ns |
+| Hold, partition / top, fast | met | +0.075 / +0.053 ns | +0.033 / +0.050 ns | +0.033 / +0.050 ns |
+| Flat timing across both levels | met | +0.017 / +0.055 ns | +0.710 / +0.033 ns | +0.240 / +0.033 ns |
+| Data-net transition, every corner | within the SDC's limit (1.0 ns) | up to 1.64 ns (no limit set) | within 1.0 ns | within 1.0 ns |
+| Bank SRAM clock lead over capture, slow | every corner; 0.72 ns as derived for 8.00 ns | 0.108 ns or more | 0.549, 0.698 ns (pair 1), 0.863, 0.875 ns (pair 0); 0.271 ns or more at fast | same layout |
+| Power, block, test=workload, typical | at most 128 mW at 118 MHz | 111.62 mW | 109.65 mW | 116.01 mW |
+| Clock network, partition | at most 6.0 mW at 118 MHz | 4.30 mW | 3.65 mW | 3.86 mW |
+| Clock network, top's own logic | at most 12.0 mW at 118 MHz | 11.16 mW | 11.01 mW | 11.63 mW |
+| clk_core insertion delay, flat | 5.1 ns at slow | 2.980 to 4.378 ns | 2.435 to 4.027 ns over 10,907 sinks | same layout |
+| Partition register clock spread, slow | under 0.5 ns | 0.391 ns | 0.433 ns | same layout |
+| Clock tree buffers | sized to their load | partition 280 buf_4, 54 buf_8, 48 buf_16; top 508, 153, 129 | partition 302, 66, 15; top 537, 144, 118 | same layout |
+| Clock pin slew at a register | 150 ps at typical, Liberty limit at every corner | 0.106 ns | 0.107 ns | same layout |
+| Sustained throughput | 1.8 events per cycle | 1.9393 | 1.9393 | (cycle count, no period) |
+| Line and branch coverage | 90% | partition 100%, 97.89%; top 99.40%, 95.66% | partition 100%, 97.98%; top 99.41%, 95.83% | same benches |
+| Mutants caught | 85% overall, 70% control | partition 93.3%, 85%; top 93.3%, 75% | partition 93.3%, 85%; top 90.0%, 70% | same draw |
+| Cells, buffers and ties aside | about 77,000 | 75,766 | 75,256 (top 20,124, partition 13,783) | same layout |
+| Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um | the same, goals pass | the same |
+| Partition utilization | 52% | 49.4% | 49.7% of the area left by the banks | same layout |
+| Instances outside the approved list | 0 | 0 | 0 at both levels | same layout |
+| Hold buffers | under 10% of cell area | 1.94%, 1.76% | 1.66% partition, 1.60% top | same layout |
+| Static IR drop, both levels summed | 3% per rail | VDD 0.259%, VSS 0.277% | VDD 0.252%, VSS 0.258% | VDD 0.267%, VSS 0.273% (sum of the two sign-off runs) |
+| DRC, LVS, antenna rules | clean | clean | clean at both levels, the partition merged into the top | same layout |
+| Antenna margin | 10% below every required ratio | worst 177.94, 178.12 of 200 | worst 178.90, 174.58 of 200 | same layout |
+| Hand-off views against flat timing | at most 5 ps optimistic, two conditions | at most 1 ps | at most 1 ps, none at the hand-off condition | views compared at 8.47 ns |
+| TopMetal2 spacing | 5 um beside wide lines | clean | clean at both levels | same layout |
+| Scan chains | 2 a partition, 3 + 1 top | 838 + 838; 1,382 x 3, 96 | 839 + 839; 1,387, 1,386, 1,386, 96; all shift | same layout |
+| Four-state reset simulation | no control output unknown | 0 unknown samples | 0 unknown samples | (RTL) |
+| Entry clock gates | enabled exactly in the writing cycle | 48 entries, 0 errors | 48 entries in 2 directed runs, 0 errors | (RTL) |
+| Bank clear after reset, random SRAM contents | every word 0 | not run | pass on RTL and final netlist | same netlist |
 
 ## Release 1.2
 
 Release 1.2 is commit 7239122 for its design, flow and sign-off
-configurations; later commits change only documents and run records.
-`make signoff` from a clean checkout of that commit, with `build/` an
+configurations, and builds from that commit; the commits after it up to
+05fc6e4 change only documents and run records. `make signoff` from a clean checkout of that commit, with `build/` an
 empty folder and an empty HOME, built both levels and gave SIGNOFF PASS
 with `signoff run --release` at `hpb_part` (30 checks) and `hpb_top`
 (31), and every own check, the hand-off and the view comparison passed
@@ -201,106 +253,16 @@ are unchanged. The changes from release 1.1 are these.
   the workload (`make load-shares`) and the entry gate checks (`make
   gating`), each with its test on a bad input.
 
-## Status of release 1.2
+### Status of release 1.2
 
-Figures in this section come from run SO7 on commit 7239122, whose
-sign-off figures, netlists and DEF files equal those of runs S14, S15 and
-W13 on the working build; `runs/runs.csv` lists every run. The
-before-and-after tables of every target and power group are in
-`runs/so7_release.rst`.
-
-RTL freeze: the RTL is frozen again at commit a9ea373, the clock gating
-of release 1.2 and the last change to `rtl/`. The frozen outlines of both
-levels are in the specification, section 9.3, and in the locked limits as
-goals; the partition's floorplan now keeps its outline whatever the cell
-count.
-
-Closed:
-
-- `hpb_part` and `hpb_top`: SIGNOFF PASS from `signoff run --release`,
-  all checks in func and shift at the slow, typical and fast corners, the
-  outline and power goals, the record and, at the top, `levels` on the
-  partition's run.
-- Power at `test=workload`, typical: the block takes 111.62 mW (149.45 mW
-  in release 1.1), the partition's clock network 4.30 mW (9.42 mW) and the
-  top's own 11.16 mW (21.77 mW), each within its release 1.2 goal.
-- The partition's register clock spread: 0.391 ns at slow (0.825 ns in
-  release 1.1), under the release 1.2 target of 0.5 ns (`make
-  clock-spread`).
-- Antennas, at each level: nothing reported by the flow's
-  `check_antennas` after every routing step, by sign-off's `antenna`
-  check, or by the kit's antenna deck as installed on the final GDS, the
-  partition merged into the top (sign-off `drc` item `own/antenna`); and
-  every net keeps 10% below each required ratio (`make antenna-margin`:
-  worst 177.94 of 200 in the partition, 178.12 of 200 at the top).
-- Flat timing across both levels at slow and fast in both modes, and
-  `clk_core` insertion within 5.1 ns at every sink.
-- Each bank's SRAM clock leads its earliest read-data capture register at
-  every corner.
-- Clock pin slew at every corner: at most 0.106 ns at a register clock pin
-  at typical (limit 150 ps), and every pin within its Liberty limit. The
-  SDCs set no clock transition limit.
-- Hand-off of both levels (`make handoff`) with Liberty views whose setup
-  and hold follow the input transition, never more than 5 ps optimistic
-  against flat timing at the hand-off condition and at twice the load and
-  input transition (`make compare-views`).
-- The locked testbench passes unchanged on the RTL and on the final
-  netlists of both levels; the directed entry gate bench and its
-  assertions pass (`make gating`).
-
-Still open:
-
-- The partition's insertion rose with the smaller tree buffers: its
-  registers lie 2.27 ns on average behind its pin at slow (1.22 ns in
-  release 1.1), beyond the specification's planned 2.40 ns for the
-  partition only at its latest sinks (2.72 ns with the derate). The
-  block's insertion stays within 5.1 ns (2.98 to 4.38 ns), and the top's
-  registers sit 3.96 ns on average after the pin at slow, which the
-  integration notes, section 2, give.
-- The partition's worst setup slack is +0.017 ns at slow (+0.050 ns in
-  run SO5), at the enable of bank pair 0's clock gate from
-  `u_histogram/drain_pair`; the gate is clocked ahead of the registers so
-  that its banks lead their capture registers (specification, section
-  2.4). Flat timing reads the same path at the same slack in `u_part0`.
-- The readout FIFO entries (1,040 bits, loaded in 0.57% of the workload's
-  cycles) and the dispatch slot store (648 bits, 14.6%) are not gated.
-  The power goals are met without them.
-- The top's sign-off reads the partition by the flow's views; flat timing
-  covers the paths across the partition ports and passes.
-
-The targets of the specification and of release 1.2 are given in the table
-below with the figures measured.
-
-| Target | Specification or release 1.2 | Measured | Run |
-|---|---|---|---|
-| Power, block (`hpb_top` `power_mw`), test=workload, typical | at most 128 mW | 111.62 mW (1.1: 149.45 mW); 4 partitions 63.68 mW and the top's own 47.94 mW, of which its 4 table SRAMs 9.85 mW | SO7 |
-| Clock network, partition (`clock_power_mw`) | at most 6.0 mW | 4.30 mW (9.42 mW) | SO7 |
-| Clock network, top's own logic (`clock_power_mw`) | at most 12.0 mW | 11.16 mW (21.77 mW) | SO7 |
-| Partition register clock spread, slow | under 0.5 ns | 0.391 ns (0.825 ns) | SO7, own check |
-| Clock tree buffers | sized to their load | partition 280 buf_4, 54 buf_8, 48 buf_16 (1.1: 374 buf_16 and 102 dummy loads); top 508, 153, 129 (789 buf_16) | SO7, `make power-breakdown` |
-| Clock pin slew | 150 ps at typical, Liberty limit at every corner | 0.105 ns partition, 0.106 ns top at typical; every pin within its limit | SO7, own check |
-| Clock, partition | 8.47 ns, every corner and mode | setup +0.017 ns (slow), hold +0.075 ns (fast), sign-off | SO7 |
-| Clock, top | 8.47 ns and 10.0 ns, every corner and mode | setup +0.091 ns (slow), hold +0.053 ns (fast), sign-off | SO7 |
-| Flat timing across both levels | met | setup +0.017 ns (slow), hold +0.055 ns (fast) | SO7, own check |
-| clk_core insertion delay, flat | 5.1 ns at slow | 2.980 to 4.378 ns over 10,886 sinks | SO7, own check |
-| Bank clock before its capture registers | every corner | lead 0.108 ns or more | SO7, own check |
-| Sustained throughput | 1.8 events per cycle | 1.9393 | bench test=workload, SO7 |
-| Line and branch coverage | 90% | partition 100% and 97.89%, top 99.40% and 95.66% | SO7 |
-| Mutants caught | 85% overall, 70% control | partition 93.3% and 85%, top 93.3% and 75% | SO7 |
-| Cells, buffers and ties aside | about 77,000 | 75,766 over all levels (top 20,114, partition 13,913) | SO7 |
-| Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um, goals pass | SO7 |
-| Partition utilization | 52% | 49.4% of the area left by the banks (floorplan check) | SO7 |
-| Instances outside the approved list | 0 | 0 at both levels, final netlists | SO7, own check |
-| Hold buffers | under 10% of cell area | 1.94% partition, 1.76% top | SO7, own check |
-| Static IR drop, both levels summed | 3% per rail | VDD 0.259%, VSS 0.277% | SO7, own check |
-| DRC, LVS | clean | 0 and clean at both levels, the partition merged into the top | SO7 |
-| Antennas | the kit's rules | nothing reported by `check_antennas`, sign-off `antenna` or the kit's antenna deck, at both levels | SO7 |
-| Antenna margin | 10% below every required ratio, every net | worst 177.94 of 200 partition, 178.12 of 200 top (11 and 15 nets above 90% in SO5) | SO7, own check |
-| Hand-off views against flat timing | never more than 5 ps optimistic, at two conditions | at most 1 ps at twice the load and input transition, none at the hand-off condition; by construction the top's `scan_out[10]` setup reads 0.6 ps optimistic at slow in func, as its corrections report lists | SO7, `make compare-views` |
-| TopMetal2 spacing | 5 um beside wide lines | clean at both levels | SO7, own check |
-| Scan chains | 2 a partition, 3 + 1 top | 838 + 838; 1,382, 1,382, 1,382, 96; all shift | SO7, own check |
-| Four-state reset simulation | no control output unknown | 0 unknown samples | SO7, own check |
-| Entry clock gates | enabled exactly in the writing cycle | 48 gated entries checked in 2 directed runs, 0 errors | SO7, `make gating` |
+Release 1.2's figures come from run SO7 on commit 7239122; its record,
+with the before-and-after tables of every target and power group, is
+`runs/so7_release.rst`, and the table above repeats its figures beside
+release 1.3's. Of what it left open, the partition's insertion beyond its
+planned 2.40 ns share and the partition's thin setup slack at the bank
+pair 0 gate enable (+0.017 ns) are closed in release 1.3; the ungated
+readout FIFO and slot store and the top's sign-off through the flow's
+partition views remain, as listed above.
 
 ## Building and testing
 
@@ -321,7 +283,9 @@ its check on a bad netlist, `signoff run --early` at all four
 configurations, the four-state reset simulation, the reset-phase testbench
 of the readout FIFO, the entry gate checks, the scan shift simulation and
 the bank clear and survivor benches on the RTL with their runs on broken
-and mutated copies, each own check with its test on a bad input. A clean checkout with an empty HOME ran it in 10 min 23 s for
+and mutated copies, each own check with its test on a bad input.
+`.ci/run` installs what it needs and calls `make test`. A clean checkout
+with an empty HOME ran it in 10 min 23 s for
 release 1.2 (run C12, commit 7239122) and in 14 min 27 s with the checks
 of release 1.3 (run C15, commit f6def4e).
 
@@ -348,8 +312,8 @@ and the excerpts (`make excerpts`, into `runs/excerpts/`). A step that
 fails but has a row `own:STEP` in `signoff/pending` is reported as open,
 and the target then ends with `make signoff: open`. Each flow stage
 reruns only when its inputs' content changes. From a clean checkout it
-took 159 min 49 s for release 1.2 (run SO7), before the 125 MHz
-configurations were added; it runs outside CI. The sign-off runs' main
+took 168 min 24 s for release 1.3 with 12 sign-off cores (run SO8) and
+159 min 49 s for release 1.2 (run SO7); it runs outside CI. The sign-off runs' main
 figures are kept in `runs/signoff.csv`, which `signoff run --record`
 writes and the `record` check compares.
 
