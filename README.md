@@ -20,8 +20,8 @@ run SO8 rebuilt byte for byte; the routed partition of run R19 is in
 ## Release 1.3
 
 Release 1.3 is commit 834c9be for its design, flow and sign-off
-configurations; later commits change only documents, run records and
-`.ci/run`, which now calls `make test`, the test command below, in place
+configurations; later commits change only documents, run records, the
+open-item row `own:bank-lead-125` in `signoff/pending` and `.ci/run`, which now calls `make test`, the test command below, in place
 of its alias `make ci`. It adds a 125 MHz grade of `clk_core` (8.00 ns) and keeps the 118 MHz grade
 signed off, on one layout with the release 1.2 outlines, pins and macro
 placement. `make signoff` from a clean checkout of that commit, with
@@ -130,7 +130,12 @@ Still open:
   slow, short of the derived 0.72 ns (specification, section 14.3): its
   gate lies at the far end of the register trunk, and no earlier net
   gains it 0.1 ns. Its read path keeps +0.240 ns at 8.00 ns, above the
-  derivation's 0.1 ns margin; pair 0 leads by 0.863 and 0.875 ns.
+  derivation's 0.1 ns margin; pair 0 leads by 0.863 and 0.875 ns. Three
+  moves of the gate were tried (onto the earliest early-enough net at the
+  tree stage, onto an earlier net through a new buffer on the routed
+  layout, onto the trunk's root, which clocked it later), and the miss
+  stands as the row `own:bank-lead-125` in `signoff/pending`; no sign-off
+  check or `make signoff` step fails on it.
 - Paths within a tenth of the period at 8.00 ns still hold drive-1 cells:
   72 of the partition's 88 and all 162 of the top's (`make drive-report`),
   each within the 1.0 ns transition limit.
