@@ -231,7 +231,9 @@ Open
 - Pair 1's bank clock lead (0.549 and 0.698 ns at slow) is short of the
   derived 0.72 ns; its read path keeps +0.240 ns at 8.00 ns. The miss is
   listed as ``own:bank-lead-125`` in ``signoff/pending`` (added after this
-  run, which it does not change: no check or step reads that key).
+  run, which it does not change: no check or step reads that key; with
+  the row in place, ``signoff run signoff/hpb_part.toml --release`` on
+  the SO8 build again gave SIGNOFF PASS, 30 checks).
 - Drive-1 cells remain on paths within 0.8 ns of failing at 8.00 ns
   (section above).
 - Two mutants survive the top's draw that release 1.2 killed or did not
