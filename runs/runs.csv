@@ -110,3 +110,4 @@ C14,both,test (CI),d5a04ab,,,,,,,"clean-checkout CI run, empty HOME, 8 sign-off 
 C15,both,test (CI),f6def4e,,,,,,,"clean-checkout CI run, empty HOME, 8 sign-off cores: every step passed in 867 s (rc 0), the survivor bench and its mutated copies among them"
 SO8,both,make signoff (release 1.3),834c9be,0.240,,0.033,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 12 sign-off cores, 168 min 24 s: every step passed; signoff run --release SIGNOFF PASS at hpb_part (30 checks), hpb_part_125 (30), hpb_top (31) and hpb_top_125 (31), record agreeing with S16 to S19; setup +0.467/+0.951 ns at 8.47 ns and +0.240/+0.481 ns at 8.00 ns (partition/top), hold +0.033/+0.050 ns; block 109.65 mW at 118 MHz and 116.01 mW at 125 MHz; netlists, DEF, power tables, view comparison and excerpts equal to the working build (S16 to S19, W14)"
 C16,both,test (CI),8620147,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test: every step passed in 765 s (rc 0); 8620147 changes only documents, run records and .ci/run from the release commit 834c9be"
+C17,both,test (CI),2a73eec,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test, with the row own:bank-lead-125 in signoff/pending: every step passed in 775 s (rc 0)"

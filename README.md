@@ -293,7 +293,8 @@ and mutated copies, each own check with its test on a bad input.
 with an empty HOME ran it in 10 min 23 s for
 release 1.2 (run C12, commit 7239122), in 14 min 27 s with the checks
 of release 1.3 (run C15, commit f6def4e), and in 12 min 45 s through
-`make test` on the release 1.3 records (run C16, commit 8620147).
+`make test` on the release 1.3 records (run C16, commit 8620147; run C17
+on commit 2a73eec, with the open-item row, in 12 min 55 s).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
