@@ -21,6 +21,8 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
 include scripts/power.mk
+include eco/tof_absent/function.mk
+include eco/tof_absent/layout.mk
 
 # ---------------------------------------------------------------- model
 model-test:
@@ -54,7 +56,8 @@ early-top-125: place-top
 ci: model-test bench-top bench-part test-count-unapproved ci-flow check-floorplan-part test-check-floorplan early-part \
     early-part-125 check-floorplan-top test-check-floorplan-top early-top early-top-125 \
     xprop test-xprop reset-phase test-reset-phase gating test-gating scan-shift-part scan-shift-top test-scan-shift \
-    bank-clear test-bank-clear test-drive-report test-sram-inputs survivors test-survivors
+    bank-clear test-bank-clear test-drive-report test-sram-inputs survivors test-survivors \
+    eco-model-test eco-bench test-tof-absent-frozen
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the records under runs/, from a level's database
@@ -88,7 +91,8 @@ SIGNOFF_STEPS = gds-part signoff-part signoff-part-125 views-final \
     flat-timing flat-timing-125 insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock clock-spread clock-slew \
     antenna-margin ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final bank-clear bank-clear-netlist xprop gating count-final \
     drive-report sram-inputs \
-    power-breakdown load-shares handoff compare-views excerpts
+    power-breakdown load-shares handoff compare-views excerpts \
+    $(ECO_STEPS)
 SIGNOFF_RUN  ?= make-signoff
 
 # A step that fails is a listed miss, not a failure, where signoff/pending

@@ -371,3 +371,64 @@ unit tests and directed case by ``make test``.
      - Sign-off ``clock_power_mw`` at ``hpb_top``: 11.01 mW of 12.0 mW at
        118 MHz in run S18 and in the release run SO8, so the FIFO entries stay
        ungated.
+   * - DR-23
+     - medium
+     - Copying the whole fan-in cones of ``s2_tof0`` and ``s2_tof1`` into
+       the routed top takes in logic that other paths share: the skid's
+       head selection and read pointer and the crystal comparator and sum
+       of the view group. The copy duplicates that logic and loads the skid
+       read pointer, the top's worst path in release 1.2, behind locked
+       drivers that a repair of new cells cannot mend at 8.00 ns.
+     - The ECO adds only the difference (specification, section 15.2): a
+       -4096 detect on each lane's raw TOF field and a zero force on each
+       bit of the decode's TOF output at its register, tapping existing
+       nets, 40 cells in all.
+     - Sign-off ``equiv`` of the ECO netlist with the resynthesised patched
+       RTL, the ``frozen`` figures and setup at both grades at
+       ``hpb_top_eco`` and ``hpb_top_eco_125``, in run E2 and in the
+       release run SO9.
+   * - DR-24
+     - high
+     - The new cells come unbuffered from the netlist step, mostly at drive
+       1, in free sites with long wires. Repaired for setup and hold alone,
+       or for slew on nets without parasitics, the detect's nets reached a
+       transition of 1.13 ns at slow, over the 1.0 ns data-net limit (run
+       E1).
+     - Slew, capacitance and fanout are repaired on every new net and every
+       existing net that gained loads, on parasitics estimated from the
+       placement and with a 40% margin, before setup and hold, with every
+       kept cell and every other net held.
+     - Sign-off ``electrical`` at ``hpb_top_eco`` and ``hpb_top_eco_125``
+       and ``make drive-report-eco``, in run E2 and in the release run SO9.
+   * - DR-25
+     - medium
+     - Rerouting only the nets whose pins changed leaves shorts where a new
+       cell sits under Metal1 or Metal2 wires of unrelated nets that cross
+       the free sites, and DRC and LVS have no waiver on IHP.
+     - The ECO also strips the wires of every net with a Metal1 or Metal2
+       shape within 0.3 um of a new cell, and counts those nets among the
+       rerouted ones.
+     - Sign-off ``drc``, ``lvs`` and the ``nets_rerouted`` goal at both ECO
+       configurations, in run E2 and in the release run SO9.
+   * - DR-26
+     - medium
+     - An ECO that ends at GDS while the hand-off stays built from the
+       release 1.3 database gives chip integration a netlist without the
+       new cells, which fails chip LVS, or the old function in the GDS.
+     - The ECO's final database is the source of the release 1.4 top
+       hand-off: netlist, SPEF at every corner, GDS, LEF, timing views and
+       the approved-list report.
+     - ``make handoff-eco`` and the approved-cell count on its netlist in
+       the release run SO9.
+   * - DR-27
+     - low
+     - Size goals set from the patched RTL's synthesis bound nothing
+       useful: the removed cells would include swept repair and hold cells
+       of the release database, the added ones repair cells and diodes,
+       the rerouted nets depend on placement, and fill would swamp the
+       added count.
+     - The goals come from the ECO's netlist step on the release 1.3
+       database, with a stated allowance for repair cells and rerouted
+       neighbours, and fill left out (specification, section 15.3).
+     - The ``frozen`` figures at both ECO configurations against their
+       goals, in run E2 and in the release run SO9.

@@ -182,7 +182,12 @@ The midpoint of the line of response is ``x = floor((xa + xb) / 2)`` and
 The crystal index sum ``s = crystal_a + crystal_b`` has 11 bits. The view
 group is ``v = s[9:6]``. The orientation bit is
 ``o = (crystal_a > crystal_b) XOR s[10]``. When o is 1 the TOF difference
-is negated, and -4096 becomes +4095.
+is negated. A TOF difference of -4096, the most negative code of the
+field, marks a coincidence whose TOF was not measured. From release 1.4 it
+is taken as 0 in both orientations, so that its t has no TOF term. Release
+1.3 and its frozen build keep -4096 in orientation 0 and make it +4095 in
+orientation 1. Either way the coincidence is counted as binned, or as an
+out-of-tile drop, as section 4.2 gives.
 
 The ring sum ``ring_a + ring_b`` must lie within the ring sum minimum and
 maximum, both included, and ``|ring_a - ring_b|`` must not exceed the ring

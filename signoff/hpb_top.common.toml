@@ -1,9 +1,7 @@
 # ------------------------------------------------------------------
 # hpb_top.common.toml
-# Sign-off settings of the top level shared by both clk_core grades
+# Top-level sign-off settings shared by every configuration
 # ------------------------------------------------------------------
-
-design  = "design.json"
 
 # ---------------------------------------------------------------- data-net transition
 # The SDC holds every net to an eighth of the functional period, at most
@@ -16,11 +14,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[files]
-synth = "build/hpb_top/1_synth.v"
-odb   = "build/hpb_top/6_final.odb"
-gds   = "build/hpb_top/6_final.gds"
 
 # ---------------------------------------------------------------- decks
 # The kit's antenna deck, run as installed, on the final GDS
@@ -79,12 +72,3 @@ reason = "flush request and acknowledge, each a single state flop, into two-flop
 scheme = "qualified"
 from   = ["u_readout_fifo.entries"]
 reason = "a FIFO word is written a cycle before the Gray write pointer publishes it, and is read only behind the synchronized pointer"
-
-# ---------------------------------------------------------------- extra benches
-# Frame ends written into all four queues beside a full queue, with the
-# entry clock gates of the queues and the partitions checked where the
-# design keeps its hierarchy
-[[extra_bench]]
-top      = "gating_tb"
-files    = ["tb/gating_tb.sv", "tb/gating_check.sv"]
-plusargs = ["+test=full_queue +seed=1", "+test=near_full +seed=2"]

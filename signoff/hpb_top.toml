@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level, 118 MHz grade (clk_core 8.47 ns)
 # ------------------------------------------------------------------
 
-include = ["signoff/hpb_top.limits.toml", "signoff/hpb_top.common.toml"]
+include = ["signoff/hpb_top.limits.toml", "signoff/hpb_top.common.toml", "signoff/hpb_top.design.toml"]
 
 # ---------------------------------------------------------------- partition
 # The hardened partition, by the views of its own flow, signed off by its

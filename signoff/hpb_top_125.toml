@@ -4,7 +4,7 @@
 # on the same layout as the 118 MHz grade
 # ------------------------------------------------------------------
 
-include = ["signoff/hpb_top.limits.toml", "signoff/hpb_top.common.toml"]
+include = ["signoff/hpb_top.limits.toml", "signoff/hpb_top.common.toml", "signoff/hpb_top.design.toml"]
 
 # ---------------------------------------------------------------- partition
 # The hardened partition, by the views of its own flow, signed off by its
