@@ -23,6 +23,7 @@ include scripts/pictures.mk
 include scripts/power.mk
 include eco/tof_absent/function.mk
 include eco/tof_absent/layout.mk
+include eco/tof_absent/checks.mk
 
 # ---------------------------------------------------------------- model
 model-test:
@@ -85,29 +86,37 @@ pictures:
 # Every level from a clean checkout to GDS, the sign-off command at each
 # level, then the project's own checks on the final netlists. Each step runs
 # even when an earlier one failed, and the target fails at the end if any
-# did. It takes hours and runs outside CI.
-SIGNOFF_STEPS = gds-part signoff-part signoff-part-125 views-final \
-    gds-top views-top signoff-top signoff-top-125 \
+# did. Once the partition is signed off and the release top is routed, the
+# release 1.3 checks and the release 1.4 ECO run side by side, the ECO's
+# output going to its own log. It takes hours and runs outside CI.
+SIGNOFF_PREFIX = gds-part signoff-part signoff-part-125 views-final gds-top views-top
+SIGNOFF_STEPS = signoff-top signoff-top-125 \
     flat-timing flat-timing-125 insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock clock-spread clock-slew \
     antenna-margin ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final bank-clear bank-clear-netlist xprop gating count-final \
     drive-report sram-inputs \
-    power-breakdown load-shares handoff compare-views excerpts \
-    $(ECO_STEPS)
+    power-breakdown load-shares handoff compare-views excerpts
 SIGNOFF_RUN  ?= make-signoff
+SIGNOFF_LOGS  = build/signoff_steps
+RUN_STEPS     = MAKE="$(MAKE)" scripts/run_steps.sh
 
 # A step that fails is a listed miss, not a failure, where signoff/pending
 # holds a row "own:STEP" that gives its figure and reason, as it does for
 # sign-off's own open items.
 signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(RUN_STEPS) $(SIGNOFF_LOGS)/prefix.result $(SIGNOFF_RUN) $(SIGNOFF_PREFIX)
+	@echo "==== release 1.4 ECO steps in $(SIGNOFF_LOGS)/eco.log, started $$(date -u +%H:%M:%S)"
+	@$(RUN_STEPS) $(SIGNOFF_LOGS)/eco.result $(SIGNOFF_RUN) $(ECO_STEPS) >$(SIGNOFF_LOGS)/eco.log 2>&1 & \
+	    eco=$$!; \
+	    $(RUN_STEPS) $(SIGNOFF_LOGS)/release.result $(SIGNOFF_RUN) $(SIGNOFF_STEPS); \
+	    wait $$eco
+	@echo "==== release 1.4 ECO steps"
+	@cat $(SIGNOFF_LOGS)/eco.log
 	@failed=""; listed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    started=$$(date +%s); \
-	    echo "==== $$step, started $$(date -u +%H:%M:%S)"; \
-	    if ! $(MAKE) --no-print-directory $$step HANDOFF_RUN=$(SIGNOFF_RUN); then \
-	        if grep -qE "^own:$$step[[:space:]]" signoff/pending; then listed="$$listed $$step"; \
-	        else failed="$$failed $$step"; fi; \
-	    fi; \
-	    echo "==== $$step, $$(( $$(date +%s) - started )) s"; \
+	for part in prefix release eco; do \
+	    [ -f $(SIGNOFF_LOGS)/$$part.result ] || { echo "make signoff: no result from the $$part steps"; exit 1; }; \
+	    failed="$$failed$$(sed -n 's/^failed://p' $(SIGNOFF_LOGS)/$$part.result)"; \
+	    listed="$$listed$$(sed -n 's/^listed://p' $(SIGNOFF_LOGS)/$$part.result)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	if [ -n "$$listed" ]; then echo "make signoff: open, failed only where signoff/pending lists the miss:$$listed"; exit 0; fi; \

@@ -385,7 +385,7 @@ unit tests and directed case by ``make test``.
        nets, 40 cells in all.
      - Sign-off ``equiv`` of the ECO netlist with the resynthesised patched
        RTL, the ``frozen`` figures and setup at both grades at
-       ``hpb_top_eco`` and ``hpb_top_eco_125``, in run E2 and in the
+       ``hpb_top_eco`` and ``hpb_top_eco_125``, in run Y3 and in the
        release run SO9.
    * - DR-24
      - high
@@ -393,13 +393,13 @@ unit tests and directed case by ``make test``.
        1, in free sites with long wires. Repaired for setup and hold alone,
        or for slew on nets without parasitics, the detect's nets reached a
        transition of 1.13 ns at slow, over the 1.0 ns data-net limit (run
-       E1).
+       Y1).
      - Slew, capacitance and fanout are repaired on every new net and every
        existing net that gained loads, on parasitics estimated from the
        placement and with a 40% margin, before setup and hold, with every
        kept cell and every other net held.
      - Sign-off ``electrical`` at ``hpb_top_eco`` and ``hpb_top_eco_125``
-       and ``make drive-report-eco``, in run E2 and in the release run SO9.
+       and ``make drive-report-eco``, in run Y3 and in the release run SO9.
    * - DR-25
      - medium
      - Rerouting only the nets whose pins changed leaves shorts where a new
@@ -409,7 +409,7 @@ unit tests and directed case by ``make test``.
        shape within 0.3 um of a new cell, and counts those nets among the
        rerouted ones.
      - Sign-off ``drc``, ``lvs`` and the ``nets_rerouted`` goal at both ECO
-       configurations, in run E2 and in the release run SO9.
+       configurations, in run Y3 and in the release run SO9.
    * - DR-26
      - medium
      - An ECO that ends at GDS while the hand-off stays built from the
@@ -431,4 +431,4 @@ unit tests and directed case by ``make test``.
        database, with a stated allowance for repair cells and rerouted
        neighbours, and fill left out (specification, section 15.3).
      - The ``frozen`` figures at both ECO configurations against their
-       goals, in run E2 and in the release run SO9.
+       goals, in run Y3 and in the release run SO9.

@@ -5,7 +5,8 @@ It takes prompt coincidences on two 64-bit event lanes, bins each one into
 a 32 x 16 tile of one of 16 transaxial view groups, and reads every finished
 frame out to the frame DMA as 16 tiles and a trailer on a 64-bit stream in
 its own clock domain. It is built on IHP SG13G2 for 118 MHz, with a
-125 MHz grade on the same layout from release 1.3, as one top level, `hpb_top`, holding four copies of the hardened partition `hpb_part`,
+125 MHz grade on the same layout from release 1.3 and, from release 1.4,
+an ECO on the routed top for coincidences without a TOF measurement, as one top level, `hpb_top`, holding four copies of the hardened partition `hpb_part`,
 with 20 SRAM macros, from the yield-approved subset of the standard cells.
 
 <img src="runs/hpb_top_clock.png" width="300" alt="Routed hpb_top: spine cell density and clock trees">
@@ -16,6 +17,76 @@ dots), and the four partitions and four table SRAMs. It is drawn by `make
 picture-top` from the top of run T16 on the working build, whose final DEF
 run SO8 rebuilt byte for byte; the routed partition of run R19 is in
 `runs/hpb_part_routed.png`.
+
+## Release 1.4
+
+Release 1.4 changes the function by an ECO on the routed top of release
+1.3, as a late change reaches a block whose netlist is already with chip
+integration. A TOF difference of -4096, the most negative code of the
+field, now marks a coincidence whose TOF was not measured, and is placed
+as if it were 0 in both orientations (interface, section 4.1). Release 1.3
+kept it in orientation 0 and made it +4095 in orientation 1, about four t
+bins off either way. Nothing else changes: counts, ports, cycle counts and
+throughput are those of release 1.3.
+
+The frozen design stays as it is, so `rtl/`, the flow scripts, the
+testbench, the cases and the four release 1.3 configurations are unchanged
+and `make` still rebuilds and signs off release 1.3. The change is a patch
+set in `eco/tof_absent/` (specification, section 15):
+
+- The RTL, model and testbench patches and the new directed case
+  `tof_absent`, which `make eco-copy` applies to a copy under
+  `build/eco/tof_absent/`. The case fails on the frozen RTL with the
+  locked testbench (`make test-tof-absent-frozen`) and passes on the
+  patched copy.
+- The ECO stage on the release top's routed database before fill (`make
+  gds-top-eco views-top-eco`): a -4096 detect on each lane's raw TOF field
+  and a zero force on each bit of the decode's TOF output, 40 cells that tap
+  existing nets, placed in free sites of the spine with every existing cell
+  locked, repaired for slew, capacitance and fanout on the new nets and
+  those that gained loads, then rerouted with the nets that cross the new
+  cells, with antenna repair at its 10% margin, fill and GDS.
+- The configurations `hpb_top_eco` (8.47 ns) and `hpb_top_eco_125`
+  (8.00 ns), which share every top setting but the design, files and
+  extra bench (`signoff/hpb_top_eco.design.toml`), with a `[frozen]` table
+  on the release 1.3 routed top and goals on the size of the change. The
+  resynthesised patched top (`make synth-top-eco`) is `files.synth` for the
+  equivalence check.
+- The own checks and the hand-off of the ECO top (`eco/tof_absent/checks.mk`),
+  with the top's hand-off built from the ECO's final database.
+
+The frozen design alone is built and signed off by the release 1.3
+targets (`make gds-top`, `make signoff-top`, and so on); the ECO targets
+start from its routed top. Release 1.3 is commit 834c9be and builds from
+that commit.
+
+### Status of release 1.4
+
+Figures in this section come from runs Y1 to Y3 on the working build of
+release 1.3 (`runs/y3_tof_absent_eco.rst`). The release run of `make
+signoff` from a clean checkout (SO9), which rebuilds release 1.3 and the
+ECO and runs every own check and the ECO's hand-off, has not ended yet.
+
+Closed:
+
+- `hpb_top_eco` and `hpb_top_eco_125`: SIGNOFF PASS in run Y3, with
+  `equiv` (the ECO netlist against the resynthesised patched RTL), `rtl`,
+  `frozen`, `drc`, `lvs` and `levels` on the partition's run of the same
+  grade, their figures recorded.
+- Setup +0.918 ns at 8.47 ns and +0.448 ns at 8.00 ns, hold +0.051 ns,
+  at every corner and mode; data-net transition within 1.0 ns at every
+  corner.
+- Power at 118 MHz: block 109.73 mW, top clock 11.02 mW.
+- Size of the change: 45 cells added (goal 60), none removed, resized or
+  moved, 165 nets rerouted (goal 200).
+- Patched bench 1.9393 events per cycle; coverage 99.41% lines and 95.83%
+  branches; mutants 93.3% overall and 70.0% control (bars 85% and 70%).
+
+Still open:
+
+- The own checks on the ECO top, the ECO's hand-off and its view
+  comparison are part of run SO9 and have no result yet.
+- Every open item of release 1.3 below stands for release 1.4 too.
 
 ## Release 1.3
 
@@ -337,6 +408,17 @@ bank-clear`, `make bank-clear-netlist`, `make test-bank-clear`, `make
 sram-inputs`, `make drive-report`, `make bank-paths` (`BANK_STAGE`), `make
 flat-timing-125`.
 
+Release 1.4 targets: `make eco-copy` (the patched copy), `make
+eco-model-test`, `make eco-bench`, `make eco-mutants`, `make
+test-tof-absent-frozen`, `make eco-cases` (regenerates the committed case),
+`make synth-top-eco`, `make eco-top-tof`, `make final-top-eco`, `make
+gds-top-eco`, `make views-top-eco`, `make signoff-top-eco`, `make
+signoff-top-eco-125`, `make picture-top-eco`, and the ECO top's own checks
+and hand-off, each named after the release 1.3 target with `-eco` added
+(`eco/tof_absent/checks.mk`). `make signoff` runs the ECO steps beside
+the release 1.3 checks once the release top is routed, with their output
+in `build/signoff_steps/eco.log`.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -349,5 +431,6 @@ flat-timing-125`.
 | `doc/` | Specification, interface definition, design review, integration notes |
 | `flow/` | ORFS configuration, constraints and the project's Tcl stages |
 | `scripts/` | Approved-cell list and count, own checks, power breakdown, SRAM path, drive and stage bank reports, hand-off, pictures |
-| `signoff/` | Sign-off configurations of both grades (`hpb_part`, `hpb_top` at 118 MHz, `hpb_part_125`, `hpb_top_125` at 125 MHz, each level's shared settings in `*.common.toml`) and locked limits |
+| `eco/tof_absent/` | Release 1.4 patch set: RTL, model and testbench patches, the unmeasured TOF case, the ECO stage and the make targets of the copy, the ECO and its checks |
+| `signoff/` | Sign-off configurations of both grades (`hpb_part`, `hpb_top` at 118 MHz, `hpb_part_125`, `hpb_top_125` at 125 MHz, each level's shared settings in `*.common.toml`, the release 1.3 top's design and files in `hpb_top.design.toml`), those of the ECO top (`hpb_top_eco`, `hpb_top_eco_125`, with `hpb_top_eco.design.toml`) and locked limits |
 | `runs/` | Run table, run records, report excerpts (`runs/excerpts/`: the worst setup and hold path of each level over every mode and corner, and of flat timing, from `make excerpts`), layout pictures, recorded sign-off figures |
