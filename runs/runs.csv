@@ -111,3 +111,7 @@ C15,both,test (CI),f6def4e,,,,,,,"clean-checkout CI run, empty HOME, 8 sign-off 
 SO8,both,make signoff (release 1.3),834c9be,0.240,,0.033,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 12 sign-off cores, 168 min 24 s: every step passed; signoff run --release SIGNOFF PASS at hpb_part (30 checks), hpb_part_125 (30), hpb_top (31) and hpb_top_125 (31), record agreeing with S16 to S19; setup +0.467/+0.951 ns at 8.47 ns and +0.240/+0.481 ns at 8.00 ns (partition/top), hold +0.033/+0.050 ns; block 109.65 mW at 118 MHz and 116.01 mW at 125 MHz; netlists, DEF, power tables, view comparison and excerpts equal to the working build (S16 to S19, W14)"
 C16,both,test (CI),8620147,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test: every step passed in 765 s (rc 0); 8620147 changes only documents, run records and .ci/run from the release commit 834c9be"
 C17,both,test (CI),2a73eec,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test, with the row own:bank-lead-125 in signoff/pending: every step passed in 775 s (rc 0)"
+Y1,hpb_top,ECO for unmeasured TOF (5_8_eco) and sign-off,6f59b57 (working copy),0.475,,0.051,0,0,,"release 1.3 routed top before fill, working build: 40 cells of the netlist step, 0 swept, 141 nets rerouted, 4 diodes; repair on nets without parasitics (EST-0027) found no slew violation; sign-off at hpb_top_eco and hpb_top_eco_125 failed electrical (14 pins over, worst tof_absent0_keep_*/C 1.126 ns at slow) and design (13 bench runs, at most 12); equiv, frozen, drc and lvs passed"
+Y2,hpb_top,ECO with placement estimate and 15% slew margin,6f59b57 (working copy),0.469,,0.051,0,0,,"repair on placement-estimated parasitics: 1 resize, 1 buffer; the flow's extraction still gave 1.03 ns on tof_absent0_low2 at slow, so not signed off"
+Y3,hpb_top,ECO with 40% slew margin and sign-off,6f59b57,0.448,,0.051,0,0,,"5 slew violations on the estimate, 2 resizes of new cells, 5 buffers; 45 cells added, 0 removed, 160 nets rerouted by the stage (165 in sign-off), 3 diodes; SIGNOFF PASS at hpb_top_eco (31 checks) and hpb_top_eco_125 (31) with --record: setup +0.918/+0.448 ns, hold +0.051 ns, block 109.73 mW, top clock 11.02 mW at 118 MHz; TOF register paths at 8.00 ns +1.858 -> +1.342 ns setup, +0.238 -> +0.368 ns hold"
+C18,both,test (CI),6f59b57,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test with the patched model tests, the patched bench and the unmeasured TOF case's failure on the frozen RTL: every step passed in 853 s (rc 0)"

@@ -83,11 +83,13 @@ test-xprop-eco:
 	    { echo "no control output was unknown"; exit 1; }
 	@echo "xprop netlist failed without a readout reset, as expected"
 
-# Every file of the patched copy replaces its frozen namesake
+# Every design file of the patched copy and its patched gate bench replace
+# their frozen namesakes
 gating-eco: eco-copy
 	@files=$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_COPY)/design.json"))["files"]))'); \
 	    [ -n "$$files" ] || { echo "gating-eco: no design files in $(ECO_COPY)/design.json"; exit 1; }; \
-	    $(HPB_ROOT)/tests/gating/gating.sh $(ECO_GATING_OUT)/run $$(printf -- '--replace $(HPB_ROOT)/%s ' $$files) $(GATING_RUNS)
+	    $(HPB_ROOT)/tests/gating/gating.sh $(ECO_GATING_OUT)/run $$(printf -- '--replace $(HPB_ROOT)/%s ' $$files) \
+	        --replace $(ECO_COPY)/tb/gating_tb.sv --replace $(ECO_COPY)/tb/gating_check.sv $(GATING_RUNS)
 
 # ================================================================== reports and power
 

@@ -6,14 +6,14 @@
 
 set -eo pipefail
 
-usage="usage: gating.sh OUT [--replace RTL_FILE]... [--errors N] PLUSARGS..."
+usage="usage: gating.sh OUT [--replace FILE]... [--errors N] PLUSARGS..."
 out=$1
 shift || true
 [ -n "$out" ] || { echo "$usage"; exit 1; }
 root=$(cd "$(dirname "$0")/../.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# A replacement takes the place of the design file with its name
+# A replacement takes the place of the design or bench file with its name
 replacements=()
 error_limit=1
 while [ $# -gt 0 ]; do
@@ -29,10 +29,10 @@ for tool in verilator make g++ python3 timeout; do
     command -v $tool >/dev/null || { echo "gating: $tool not found"; exit 1; }
 done
 cd "$root"
-sources=(tb/gating_tb.sv tb/gating_check.sv tests/scan/sg13g2_slgcp_1.v
+sources=(tests/scan/sg13g2_slgcp_1.v
          "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
          "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
+for file in tb/gating_tb.sv tb/gating_check.sv $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
     for replacement in "${replacements[@]}"; do
         if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
             file=$replacement
@@ -44,7 +44,7 @@ for source in "${sources[@]}"; do
     [ -s "$source" ] || { echo "gating: $source missing"; exit 1; }
 done
 for replacement in "${replacements[@]}"; do
-    printf '%s\n' "${sources[@]}" | grep -qx "$replacement" || { echo "gating: $replacement replaces no design file"; exit 1; }
+    printf '%s\n' "${sources[@]}" | grep -qx "$replacement" || { echo "gating: $replacement replaces no design or bench file"; exit 1; }
 done
 mkdir -p "$out"
 
