@@ -9,6 +9,7 @@ Larvikite-HPB integration notes
 
 ``hpb_top`` is delivered as a hard macro. The figures below come from run
 SO8 (``make signoff`` from a clean checkout of the release 1.3 commit),
+and those of the release 1.4 ECO in section 10 from run SO9,
 whose sign-off runs of both levels at both grades pass with the release
 bars. Each table names the part of that run that measured it. Figures
 that depend on the grade are given at 118 MHz, the grade of every
@@ -461,7 +462,33 @@ variable ``CORE_PERIOD``, which must be set to 8.47 or 8.00 before it is
 read, and derives the crossing and reset bounds and the scan port delays
 from it.
 
-10. Not analysed
+10. Release 1.4
+===============
+
+Release 1.4 takes a TOF difference of -4096 as 0 in both orientations
+(interface, section 4.1) by an ECO on the routed top (specification,
+section 15). The outline, pins, pin order, clock trees, scan chains and
+the place of every release 1.3 cell are unchanged, and the partition, its
+layout and views are those of release 1.3. The ECO adds 45 logic cells and
+3 antenna diodes in the spine and reroutes 165 nets. Every top view of the
+hand-off is rebuilt from the ECO's final database into
+``build/handoff_eco/hpb_top/``: GDS, LEF, the netlists, SPEF at each corner,
+the Liberty views and the approved-cell report. A chip that took release
+1.3 must take all of them together, since the release 1.3 netlist lacks
+the new cells of the release 1.4 GDS. The figures of sections 1 to 9 hold for
+release 1.4 but for those given in the table below, from run SO9.
+
+=========================================  ====================  ====================
+Figure                                     Release 1.3           Release 1.4
+=========================================  ====================  ====================
+Worst setup, top, slow, 8.47 ns            +0.951 ns             +0.918 ns
+Worst setup, top, slow, 8.00 ns            +0.481 ns             +0.448 ns
+Worst hold, top, fast                      +0.050 ns             +0.051 ns
+Block power at 118 MHz                     109.65 mW             109.73 mW
+Top clock network at 118 MHz               11.01 mW              11.02 mW
+=========================================  ====================  ====================
+
+11. Not analysed
 ================
 
 No dynamic IR drop, electromigration or crosstalk analysis was run. Flat

@@ -115,3 +115,5 @@ Y1,hpb_top,ECO for unmeasured TOF (5_8_eco) and sign-off,6f59b57 (working copy),
 Y2,hpb_top,ECO with placement estimate and 15% slew margin,6f59b57 (working copy),0.469,,0.051,0,0,,"repair on placement-estimated parasitics: 1 resize, 1 buffer; the flow's extraction still gave 1.03 ns on tof_absent0_low2 at slow, so not signed off"
 Y3,hpb_top,ECO with 40% slew margin and sign-off,6f59b57,0.448,,0.051,0,0,,"5 slew violations on the estimate, 2 resizes of new cells, 5 buffers; 45 cells added, 0 removed, 160 nets rerouted by the stage (165 in sign-off), 3 diodes; SIGNOFF PASS at hpb_top_eco (31 checks) and hpb_top_eco_125 (31) with --record: setup +0.918/+0.448 ns, hold +0.051 ns, block 109.73 mW, top clock 11.02 mW at 118 MHz; TOF register paths at 8.00 ns +1.858 -> +1.342 ns setup, +0.238 -> +0.368 ns hold"
 C18,both,test (CI),6f59b57,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test with the patched model tests, the patched bench and the unmeasured TOF case's failure on the frozen RTL: every step passed in 853 s (rc 0)"
+C19,both,test (CI),f466dd9,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test: every step passed in 868 s (rc 0)"
+SO9,both,make signoff (release 1.4),d907109,0.240,,0.033,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 7 sign-off cores, release 1.3 checks and the ECO side by side, 180 min 0 s: every step passed; signoff run --release SIGNOFF PASS at hpb_part (30 checks), hpb_part_125 (30), hpb_top (31), hpb_top_125 (31), hpb_top_eco (32) and hpb_top_eco_125 (32), record agreeing; ECO top setup +0.918/+0.448 ns (8.47/8.00 ns), flat +0.710/+0.240 ns, hold +0.051 ns (flat +0.033); 45 cells added, 0 removed, 165 nets rerouted; block 109.73 mW at 118 MHz; every own check on the ECO top, make handoff-eco and make compare-views-eco pass; netlists, DEF and sign-off figures equal to the working build (S16 to S19, Y3)"

@@ -56,36 +56,66 @@ set in `eco/tof_absent/` (specification, section 15):
   with the top's hand-off built from the ECO's final database.
 
 The frozen design alone is built and signed off by the release 1.3
-targets (`make gds-top`, `make signoff-top`, and so on); the ECO targets
-start from its routed top. Release 1.3 is commit 834c9be and builds from
-that commit.
+targets (`make gds-part`, `make gds-top`, `make signoff-part`, `make
+signoff-top` and their `-125` twins), which never read `eco/`; the ECO
+targets start from its routed top. Release 1.3 is commit 834c9be and
+builds from that commit.
 
 ### Status of release 1.4
 
-Figures in this section come from runs Y1 to Y3 on the working build of
-release 1.3 (`runs/y3_tof_absent_eco.rst`). The release run of `make
-signoff` from a clean checkout (SO9), which rebuilds release 1.3 and the
-ECO and runs every own check and the ECO's hand-off, has not ended yet.
+Release 1.4 is commit d907109 for its design, flow and sign-off
+configurations; later commits change only documents and run records.
+`make signoff` from a clean checkout of that commit, with `build/` an
+empty folder and an empty HOME, rebuilt release 1.3 and the ECO and gave
+SIGNOFF PASS with `signoff run --release` at `hpb_part` (30 checks),
+`hpb_part_125` (30), `hpb_top` (31), `hpb_top_125` (31), `hpb_top_eco`
+(32) and `hpb_top_eco_125` (32), and every own check, both hand-offs and
+both view comparisons passed (run SO9, `runs/so9_release.rst`, 180 min).
+Figures in this section come from run SO9. Its sign-off figures, final
+netlists and DEF files are those of the working build (runs S16 to S19
+and Y3, `runs/y3_tof_absent_eco.rst`).
 
 Closed:
 
-- `hpb_top_eco` and `hpb_top_eco_125`: SIGNOFF PASS in run Y3, with
-  `equiv` (the ECO netlist against the resynthesised patched RTL), `rtl`,
-  `frozen`, `drc`, `lvs` and `levels` on the partition's run of the same
-  grade, their figures recorded.
-- Setup +0.918 ns at 8.47 ns and +0.448 ns at 8.00 ns, hold +0.051 ns,
-  at every corner and mode; data-net transition within 1.0 ns at every
-  corner.
-- Power at 118 MHz: block 109.73 mW, top clock 11.02 mW.
-- Size of the change: 45 cells added (goal 60), none removed, resized or
-  moved, 165 nets rerouted (goal 200).
-- Patched bench 1.9393 events per cycle; coverage 99.41% lines and 95.83%
-  branches; mutants 93.3% overall and 70.0% control (bars 85% and 70%).
+- `hpb_top_eco` and `hpb_top_eco_125`: SIGNOFF PASS with `--release`,
+  with `equiv` (the ECO netlist proved against the resynthesised patched
+  RTL), `rtl`, `frozen`, `drc`, `lvs`, the record and `levels` on the
+  partition's run of the same grade. The four release 1.3 configurations
+  pass on the frozen design in the same run.
+- Setup with the ECO: top +0.918 ns and flat +0.710 ns at 8.47 ns (target
+  at least +0.40 ns); top +0.448 ns and flat +0.240 ns at 8.00 ns. Hold
+  +0.051 ns at the top and +0.033 ns flat at both grades, at every corner
+  and mode. Data-net transition within 1.0 ns at every corner.
+- Power at 118 MHz with the ECO: block 109.73 mW, partition clock
+  3.65 mW, top clock 11.02 mW, within 128, 6.0 and 12.0 mW.
+- Size of the change (`frozen`): 45 cells added (goal 60), none removed,
+  resized or moved, 165 nets rerouted (goal 200), the goals derived in the
+  specification, section 15.3.
+- Own checks on the ECO top: flat timing at both grades, insertion 2.440
+  to 4.045 ns (limit 5.1 ns), hold cells 1.60%, IR sum 0.252% VDD and
+  0.258% VSS, TopMetal2 spacing, antenna margin (worst 179.42 of 200),
+  scan shift through all 12 chains on the final netlists, four-state reset
+  on the final netlists, entry gate checks on the patched copy, 0
+  unapproved cells, 1.9393 events per cycle on the patched bench.
+- The unmeasured TOF case fails on the frozen RTL with the locked
+  testbench, first on readout beat 27 of frame 0, and passes on the
+  patched RTL and, through sign-off's gate-level simulation, on the ECO
+  netlist. The locked testbench and cases are unchanged and pass at the
+  four release 1.3 configurations.
+- The top's hand-off is built from the ECO's final database (`make
+  handoff-eco`, 0 cells outside the approved list) and `make
+  compare-views-eco` passes.
 
 Still open:
 
-- The own checks on the ECO top, the ECO's hand-off and its view
-  comparison are part of run SO9 and have no result yet.
+- On the final netlists `scan_out` has no reset and is unknown for the
+  first 1,501 samples of the four-state reset bench, whose own verdict
+  therefore reads `XPROP FAIL`. The ECO's check judges the control outputs
+  apart from it (0 unknown samples) and fails without a readout reset.
+- The ECO's load shares are computed with the monitor built from the
+  frozen RTL, whose registers are those of the ECO.
+- 183 top paths lie within 0.8 ns at 8.00 ns, each with a drive-1 cell
+  (162 in release 1.3), all within the 1.0 ns transition limit.
 - Every open item of release 1.3 below stands for release 1.4 too.
 
 ## Release 1.3
@@ -359,13 +389,18 @@ its check on a bad netlist, `signoff run --early` at all four
 configurations, the four-state reset simulation, the reset-phase testbench
 of the readout FIFO, the entry gate checks, the scan shift simulation and
 the bank clear and survivor benches on the RTL with their runs on broken
-and mutated copies, each own check with its test on a bad input.
+and mutated copies, each own check with its test on a bad input, and for
+release 1.4 the patched model's unit tests, `signoff run --only
+lock,design,bench` at `hpb_top_eco` on the patched copy and the
+unmeasured TOF case's failure on the frozen RTL.
 `.ci/run` installs what it needs and calls `make test`. A clean checkout
 with an empty HOME ran it in 10 min 23 s for
 release 1.2 (run C12, commit 7239122), in 14 min 27 s with the checks
 of release 1.3 (run C15, commit f6def4e), and in 12 min 45 s through
 `make test` on the release 1.3 records (run C16, commit 8620147; run C17
-on commit 2a73eec, with the open-item row, in 12 min 55 s).
+on commit 2a73eec, with the open-item row, in 12 min 55 s), and in 14 min
+13 s and 14 min 28 s with the release 1.4 items (runs C18 and C19,
+commits 6f59b57 and f466dd9).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
@@ -377,7 +412,7 @@ views from its final database; then the top with its own stages, three
 repair rounds and its margin stage). Every detailed route is followed by
 antenna repair with a 10% ratio margin, and each margin stage puts a
 diode beside every gate pin still within 10% of a required ratio. It
-runs `signoff run --release` at all four configurations, then the own
+runs `signoff run --release` at all six configurations, then the own
 checks (flat timing at both grades, insertion delay, hold share,
 floorplan, bank clocks, register clock spread, clock pin slew, antenna
 margin over every net, IR sum, TopMetal2 spacing, scan shift on the final
@@ -390,7 +425,9 @@ and the excerpts (`make excerpts`, into `runs/excerpts/`). A step that
 fails but has a row `own:STEP` in `signoff/pending` is reported as open,
 and the target then ends with `make signoff: open`. Each flow stage
 reruns only when its inputs' content changes. From a clean checkout it
-took 168 min 24 s for release 1.3 with 12 sign-off cores (run SO8) and
+took 180 min for release 1.4 with 7 sign-off cores and the ECO beside the
+release 1.3 checks (run SO9), 168 min 24 s for release 1.3 with 12
+sign-off cores (run SO8) and
 159 min 49 s for release 1.2 (run SO7); it runs outside CI. The sign-off runs' main
 figures are kept in `runs/signoff.csv`, which `signoff run --record`
 writes and the `record` check compares.
