@@ -117,3 +117,4 @@ Y3,hpb_top,ECO with 40% slew margin and sign-off,6f59b57,0.448,,0.051,0,0,,"5 sl
 C18,both,test (CI),6f59b57,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test with the patched model tests, the patched bench and the unmeasured TOF case's failure on the frozen RTL: every step passed in 853 s (rc 0)"
 C19,both,test (CI),f466dd9,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test: every step passed in 868 s (rc 0)"
 SO9,both,make signoff (release 1.4),d907109,0.240,,0.033,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 7 sign-off cores, release 1.3 checks and the ECO side by side, 180 min 0 s: every step passed; signoff run --release SIGNOFF PASS at hpb_part (30 checks), hpb_part_125 (30), hpb_top (31), hpb_top_125 (31), hpb_top_eco (32) and hpb_top_eco_125 (32), record agreeing; ECO top setup +0.918/+0.448 ns (8.47/8.00 ns), flat +0.710/+0.240 ns, hold +0.051 ns (flat +0.033); 45 cells added, 0 removed, 165 nets rerouted; block 109.73 mW at 118 MHz; every own check on the ECO top, make handoff-eco and make compare-views-eco pass; netlists, DEF and sign-off figures equal to the working build (S16 to S19, Y3)"
+C20,both,test (CI),7c3557e,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test on the release 1.4 record: every step passed in 900 s (rc 0)"

@@ -399,8 +399,8 @@ release 1.2 (run C12, commit 7239122), in 14 min 27 s with the checks
 of release 1.3 (run C15, commit f6def4e), and in 12 min 45 s through
 `make test` on the release 1.3 records (run C16, commit 8620147; run C17
 on commit 2a73eec, with the open-item row, in 12 min 55 s), and in 14 min
-13 s and 14 min 28 s with the release 1.4 items (runs C18 and C19,
-commits 6f59b57 and f466dd9).
+13 s, 14 min 28 s and 15 min 0 s with the release 1.4 items (runs C18,
+C19 and C20, commits 6f59b57, f466dd9 and 7c3557e).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
