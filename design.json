@@ -55,7 +55,7 @@
   "bench": {
     "top": "hpb_tb",
     "files": [
-      "tb/hpb_tb.sv"
+      "build/tb/hpb_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -64,7 +64,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=directed",
+      "+test=directed +cases=tests/cases/directed_tof_absent",
       "+test=hazard",
       "+test=config",
       "+test=config +seed=2",

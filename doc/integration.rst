@@ -274,10 +274,12 @@ A ``rst_core_n`` loses the open frame and any frame still pending. When it
 comes alone and a record is open on ``ro_*``, the DMA receives up to two
 further beats that were written before the reset and then an abort beat
 that ends the record. A ``rst_rd_n`` alone keeps the settings, the
-coordinate table and the binning. The record that was being written into
-the readout FIFO is dropped and counted in the next trailer, and readout
-resumes at the next record's header. The DMA must discard every record
-that ends early or whose status beat has its aborted bit set.
+coordinate table and the binning, but loses the records already complete in
+the readout FIFO without a count. The record still being written into the
+FIFO is dropped and counted in the next trailer, or read out whole if none
+of its beats had entered the FIFO (interface definition, section 6).
+Readout resumes at the next record's header. The DMA must discard every
+record that ends early or whose status beat has its aborted bit set.
 
 5. Scan
 =======

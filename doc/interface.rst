@@ -156,9 +156,11 @@ the histogram banks, no tiles and no trailer. The open frame continues
 after a discarded start and keeps every event that it already holds.
 
 A frame end waits at the intake, with both lanes stalled, while the
-previous frame's trailer has not yet been written into the readout FIFO.
-In each partition it also waits while the other bank pair is still
-draining. No word is lost by these waits.
+previous frame's trailer has not yet been written into the readout FIFO or
+dropped at a readout reset. The frame end's port cycle and at most one
+further port cycle are accepted before the lanes stall. In each partition
+the frame end also waits while the other bank pair is still draining. No
+word is lost by these waits.
 
 Frames are numbered from 0 after ``rst_core_n``, and the number increases
 by one at each frame end that is not discarded. Bit 0 of the frame number
@@ -183,11 +185,9 @@ The crystal index sum ``s = crystal_a + crystal_b`` has 11 bits. The view
 group is ``v = s[9:6]``. The orientation bit is
 ``o = (crystal_a > crystal_b) XOR s[10]``. When o is 1 the TOF difference
 is negated. A TOF difference of -4096, the most negative code of the
-field, marks a coincidence whose TOF was not measured. From release 1.4 it
-is taken as 0 in both orientations, so that its t has no TOF term. Release
-1.3 and its frozen build keep -4096 in orientation 0 and make it +4095 in
-orientation 1. Either way the coincidence is counted as binned, or as an
-out-of-tile drop, as section 4.2 gives.
+field, marks a coincidence whose TOF was not measured. It is taken as 0
+in both orientations, so that its t has no TOF term. The coincidence is
+counted as binned, or as an out-of-tile drop, as section 4.2 gives.
 
 The ring sum ``ring_a + ring_b`` must lie within the ring sum minimum and
 maximum, both included, and ``|ring_a - ring_b|`` must not exceed the ring
@@ -310,14 +310,21 @@ Reset                    Effect
                          ended, the next beat is an abort beat (type 2, bit 0
                          set, ``ro_last`` high).
 ``rst_rd_n`` alone       ``ro_valid`` is low during the reset. The readout FIFO is
-                         flushed. The record being written into it at the reset is
-                         dropped to its end, whether a tile or a trailer, and
-                         counted in the next trailer written into the FIFO; the
+                         flushed, and records whose last beat has already entered
+                         it are lost without a count. The first record whose last
+                         beat has not yet entered the FIFO is dropped to its end,
+                         whether a tile or a trailer, and counted in the next
+                         trailer written into the FIFO; if none of its beats has
+                         entered the FIFO, it may instead be read out whole. The
                          histogram banks are still drained and cleared. Readout
                          resumes at the next record's first beat. Binning goes on.
 both                     ``clk_core`` logic as for ``rst_core_n``, readout as for
                          ``rst_rd_n`` (a presented beat is lost). No abort beat.
 =======================  ==========================================================
+
+The resets act together when their low periods overlap, and when
+``rst_rd_n`` is asserted after ``rst_core_n`` but before its abort beat has
+been taken.
 
 ``ro_valid`` may rise in the first ``clk_rd`` cycle after the readout
 logic leaves reset and flush.

@@ -173,17 +173,22 @@ section 14.3.
 
 Banks 0 and 1 form pair 0, banks 2 and 3 pair 1, and the frame parity
 selects the pair. A frame-end entry swaps the pairs once all older updates
-are written. The ended pair is then read on port B one word a cycle, each
-word is cleared on port A after it is read, and the words leave on
-``dr_*`` under back-pressure. A frame-end entry that arrives while the other
-pair still drains waits in the queue, so the queues fill and the lanes
-stall.
+are written. The ended pair is then read on port B at four words in five
+cycles, each word is cleared on port A after it is read, and the words
+leave on ``dr_*`` under back-pressure. The drain buffer sets this rate,
+because it lets four words be outstanding from the issue of their reads
+until they leave it, and that loop takes five cycles. A frame-end entry
+that arrives while the other pair still drains waits in the queue, so the
+queues fill and the lanes stall.
 
 The top takes its counts for a frame at the frame end, and holds a later
 frame end at the intake while the previous trailer is still pending, so
 every trailer carries its own frame's counts. A frame of 4 partitions x
-1,024 words takes about 4,100 ``clk_core`` cycles (35 us) through the
-merger. This is the shortest frame that never stalls the lanes.
+1,024 words takes about 5,200 ``clk_core`` cycles (44 us at 118 MHz)
+through the merger, counted from its frame end to the last beat of its
+trailer, with balanced traffic at full rate and ``ro_ready`` high (about
+320 cycles a tile). This is the shortest frame that never stalls the
+lanes.
 
 2.6 Readout
 -----------
@@ -193,6 +198,13 @@ packs two drained words into each 64-bit beat, and adds a header and a
 status beat to every tile and a trailer to every frame. It writes the
 readout FIFO, an asynchronous FIFO of 16 entries with Gray-coded pointers.
 The read side drives ``ro_*`` from registers.
+
+A record starts only once the last beat of the record before it has
+entered the FIFO, so a readout reset finds at most one record between the
+merger and the FIFO (the output register and the two-entry beat slice).
+The count of dropped records is cleared once the trailer that carries it
+has entered the FIFO whole, so a trailer dropped at a readout reset passes
+its count on to the next one.
 
 3. Memories
 ===========
@@ -232,7 +244,9 @@ Clock         Period       Shift period    Setup uncertainty       Source
 
 The clocks are asynchronous. Their only crossings are the readout FIFO's
 Gray pointers, the flush handshake and the reset synchronizers, each into a
-two-flop synchronizer wrapper.
+two-flop synchronizer wrapper, and the FIFO's 65-bit entries, which pass
+without a synchronizer because an entry is read on ``clk_rd`` only after
+the synchronized write pointer shows it.
 
 4.1 Insertion delay
 -------------------
@@ -731,7 +745,8 @@ in the table below.
 ================  ==========================================================
 Run               Content
 ================  ==========================================================
-directed          The directed case, every beat compared with the model
+directed          The directed case and the unmeasured TOF case (section 15),
+                  every beat compared with the model
 workload          Clinical-spread workload, prints ``FIGURE events_per_cycle``
                   and gives the activity for power
 lanes             Configuration and frame markers on either lane beside full
@@ -744,7 +759,11 @@ resets            Each reset alone at its minimum length in mid-tile with
 backpressure      Random ``ro_ready`` against a full readout
 ================  ==========================================================
 
-All runs together must finish within 40 seconds.
+All runs together must finish within 40 seconds. The project's own
+readout reset bench (``tb/readout_reset_tb.sv``) adds readout resets with
+the record under way ending 17 and 18 beats after the first beat not
+taken, dropped tiles followed by a dropped trailer, and 256 drops ahead of
+one trailer, on the RTL and on the final netlists.
 
 13.3 Sign-off
 -------------
@@ -759,6 +778,10 @@ measure. They are listed in the table below.
 Check                             Limit
 ================================  ==============================================
 Approved cells at every level     0 instances outside the list
+Clock tree cells                  only buffers and inverters of drive 4 and up
+                                  and the clock gate ``sg13g2_slgcp_1`` on the
+                                  ``clk_core`` and ``clk_rd`` networks of each
+                                  level and of the hand-off netlist
 ``clk_core`` insertion delay      5.1 ns, flat across the hierarchy
 Hold buffers                      under 10% of cell area, each level
 Partition utilization             52% of the area left after SRAMs and halos
@@ -939,148 +962,39 @@ ready cycle without a push changes no output. Each pointer copy resets,
 clears and advances with the pointer that it copies and is equal to it in
 every cycle. It advances from its own value, so synthesis keeps it apart.
 
-15. Release 1.4: unmeasured TOF
-===============================
+15. Release 1.5
+===============
 
-Release 1.4 changes the function of the routed release 1.3 top by an ECO,
-as a late change reaches a block whose netlist is already with chip
-integration. A TOF difference of -4096, the most negative code of the
-13-bit field, marks a coincidence whose TOF was not measured, and is taken
-as 0 in both orientations (interface, section 4.1). Every other TOF value
-and its negation are unchanged, and so are the counts, ports, cycle counts
-and throughput. Release 1.3 kept -4096 in orientation 0 and made it +4095
-in orientation 1, which moves t by about four bins either way at the reset
-TOF scale.
+Release 1.5 implements the top again from its RTL, by the flow and
+scripts of release 1.3, on the same outline, pins, pin order, floorplan,
+power grid and clock plan. The partition's RTL, layout, views and sign-off
+are those of release 1.3. The top's RTL differs from release 1.3 in two
+modules, as given in the table below.
 
-The frozen design stays as it is. ``rtl/``, the flow scripts, the
-testbench, the cases and the four release 1.3 configurations are
-unchanged, and ``make`` still rebuilds and signs off release 1.3. The
-change is a patch set in ``eco/tof_absent/``, which ``make eco-copy``
-applies to a copy under ``build/eco/tof_absent/``. Its files are given in
-the table below.
+====================  ======================================================
+Module                Change
+====================  ======================================================
+``hpb_event_decode``  A TOF difference of -4096 is placed as 0 in both
+                      orientations (interface definition, section 4.1)
+``hpb_merger``        One record at most between the merger and the readout
+                      FIFO, and the dropped-record count cleared when its
+                      trailer has entered the FIFO whole (section 2.6)
+====================  ======================================================
 
-=========================  =====================================================
-File                       Contents
-=========================  =====================================================
-``rtl.patch``              The decode's TOF output is 0 for -4096
-``model.patch``            ``oriented_tof`` of the reference model, its unit
-                           tests, and the ``tof_absent`` case of the case
-                           generator
-``tb.patch``               The references of ``hpb_tb`` and ``gating_tb``
-``tof_absent.*.hex``       The unmeasured TOF case, written by the patched
-                           generator
-``eco_top.tcl``            The ECO stage on the routed top
-``final_top.tcl``          Fill, netlist and extraction of the ECO top
-``*.mk``                   The make targets of the copy, the ECO and its checks
-=========================  =====================================================
+The top-level testbench is locked, and its reference keeps -4096 in
+orientation 0 and makes it +4095 in orientation 1. It therefore runs from
+a copy that ``tb/hpb_tb.patch`` corrects (``make bench-copy``, into
+``build/tb/``). The patch is applied without fuzz, so that it fails if the
+bench changes. The directed run reads ``tests/cases/directed_tof_absent``,
+the stimulus of the directed case followed by the unmeasured TOF case,
+since the bench holds twelve runs at most. The unmeasured TOF case sends
+-4096 on both lanes in both orientations in all 16 views, back to back
+and beside -4095, +4095, -1 and 0 on the same counter, at two TOF scales,
+and just inside and outside a tile edge. ``make cases-check`` holds the
+committed cases to the generator's output and to the directed case's
+stimulus.
 
-15.1 Where the change lands
----------------------------
-
-The TOF difference is negated in the event decode of each lane, ahead of
-the geometry stage's TOF registers ``s2_tof0`` and ``s2_tof1``, from the
-raw field in bits 27:15 of ``slot_word0`` and ``slot_word1``. The fan-in of
-those registers also holds the crystal comparator and sum that the view
-group shares, so the ECO adds only the difference and taps existing nets.
-For each lane it adds the cells given in the table below, 20 a lane and 40
-in all.
-
-==================  =====  ==================================================
-Cell                Count  Function
-==================  =====  ==================================================
-``sg13g2_nor3_1``   4      Raw TOF bits 0 to 11 all 0, in groups of three
-``sg13g2_and3_1``   1      Bit 12 set and bits 0 to 5 clear
-``sg13g2_nand3_1``  2      Keep, 0 for -4096, in two copies of 7 and 6 loads
-``sg13g2_and2_1``   13     Each decoded TOF bit and the keep, into its
-                           register's D pin
-==================  =====  ==================================================
-
-No register is added or removed, so the clock trees, scan chains and clock
-gates keep their cells and sinks. The partition, its layout, views and
-sign-off are untouched, and the top reads the same partition views.
-
-15.2 ECO stage
---------------
-
-``make eco-top-tof`` runs ``eco/tof_absent/eco_top.tcl`` on the release top
-after its antenna margin stage and before fill (``5_7_margin``), timed with
-the parasitics extracted from the release top's final database, whose
-signal wiring is the same. The stage makes these steps in order.
-
-1. The netlist step finds the raw TOF flops and the TOF registers by name,
-   adds the cells of section 15.1 and reconnects each register's D pin.
-   Gates whose outputs no longer reach a pin are swept; this change leaves
-   none.
-2. Each new cell is placed at the centre of the pins that it joins, and
-   the placement is legalised with every kept cell locked.
-3. Every kept cell and every net other than the new ones and those that
-   gained loads are held, and every net is estimated from the placement.
-   Slew, capacitance and fanout are repaired with a 40% margin, then setup
-   with 0.25 ns and hold with 0.05 ns, so that the repairs add cells only on
-   those nets. The new cells are legalised again.
-4. The wires of every net whose pins changed are removed, and so are those
-   of every net with a Metal1 or Metal2 shape within 0.3 um of a new cell,
-   because the free sites lie under wires of unrelated nets. The removed
-   nets are routed globally and in detail.
-5. Antenna repair runs with its 10% ratio margin, then the diode rounds of
-   the margin stage, on the rerouted nets.
-
-``make final-top-eco`` then places fill and writes the final database,
-netlist and parasitics, and ``make gds-top-eco`` the GDS. The ECO's final
-database is the source of the release 1.4 top hand-off. The patched copy
-is synthesised by the release's synthesis script (``make synth-top-eco``)
-for the equivalence check.
-
-15.3 Sign-off configurations
-----------------------------
-
-``hpb_top_eco`` (8.47 ns, the release 1.2 power goals) and
-``hpb_top_eco_125`` (8.00 ns, ``period_ns`` at most 8.00) include the same
-locked limits and ``signoff/hpb_top.common.toml``. Their
-``signoff/hpb_top_eco.design.toml`` takes the patched copy as the design,
-with its bench and cases, the resynthesised patched top as ``files.synth``,
-and the ECO's final database and GDS. Its ``[frozen]`` table starts from
-release 1.3's routed top before fill and keeps ports, pins, pin order,
-outline, clock tree and the placement of every start cell. The ECO removes
-no cell, so nothing is listed under ``except``. ``levels`` reads the
-partition's run of the same grade.
-
-The goals on the size of the change are derived from the netlist step on
-the release 1.3 database, as given in the table below. Sign-off counts
-logic cells only, so diodes and fill are left out of the added cells.
-
-================  ===========  ==================================================  =====
-Figure            Netlist      Allowance                                           Goal
-                  step
-================  ===========  ==================================================  =====
-``cells_added``   40           20 repair cells, one for each of the 14 detect      60
-                               nets and six of the 52 tapped nets
-``cells_removed`` 0            none, since no gate becomes dead                    0
-``cells_resized`` 0            none, since every kept cell is held                 0
-``cells_moved``   0            none, since every kept cell is locked               0
-``nets_rerouted`` 92           the same number again for nets crossed by new       200
-                               cells, and 16 for repair, diode and router
-                               neighbours
-================  ===========  ==================================================  =====
-
-The 92 nets of the netlist step are, for each lane, the 13 raw bits, the
-13 decoded bits that now feed a new cell, the 13 new register inputs and
-the 7 nets of the detect.
-
-15.4 Tests
-----------
-
-The unmeasured TOF case (``eco/tof_absent/tof_absent.in.hex``) sends
--4096 on both lanes in both orientations in all 16 views, and so at every
-partition, back to back and beside -4095, +4095, -1 and 0 on the same
-counter and beside ordinary events, at the reset TOF scale and at 0x0180,
-with scale changes between events. It includes points just inside and
-outside a tile edge, where the out-of-tile counts of the two rules differ.
-On the frozen RTL with the locked testbench it must fail (``make
-test-tof-absent-frozen``), and it fails first on a readout beat of frame 0,
-where release 1.3 puts an orientation 0 event four t bins low. The bench
-holds twelve runs at most, so the directed run of the ECO configurations
-sends the frozen directed case followed by this case in one sequence,
-whose expected beats the patched model gives. The model's unit tests of
-the oriented TOF change with the patch, and the frozen model's tests stay
-and pass.
+Release 1.4 made the TOF change by an ECO on the routed release 1.3 top.
+Its patch set, stage scripts and sign-off configurations stay in
+``eco/tof_absent/`` and run at the release 1.4 commit. Neither ``make``
+nor continuous integration uses them.

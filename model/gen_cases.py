@@ -90,9 +90,24 @@ class Geometry:
                 return model.coincidence(crystal_a, rings[0], crystal_b, rings[1], raw)
         raise ValueError("no coincidence lands in view %d bin (%d, %d)" % (view, u_bin, t_bin))
 
+    def unmeasured(self, view, flip, u_bin, rings=(10, 12)):
+        cos, sin = self.rotations[view]
+        for crystal_a, crystal_b in self.view_pairs(view):
+            if model.orientation(crystal_a, crystal_b) != flip:
+                continue
+            x, y = model.midpoint(model.position(self.table, crystal_a), model.position(self.table, crystal_b))
+            placed = model.place(x, y, 0, cos, sin, model.RESET_SCALE)
+            if placed[0] == u_bin and model.in_tile(*placed):
+                return model.coincidence(crystal_a, rings[0], crystal_b, rings[1], -4096)
+        raise ValueError("no coincidence of orientation %d lands in view %d column %d" % (flip, view, u_bin))
+
 
 def decode(word):
     return (model.field(word, 61, 52), model.field(word, 44, 35), model.signed(model.field(word, 27, 15), 13))
+
+
+def with_tof(word, tof):
+    return word & ~(0x1FFF << 15) | (tof & 0x1FFF) << 15
 
 
 # ------------------------------------------------------------------ directed case
@@ -133,7 +148,7 @@ def directed():
     case.cycle(model.coincidence(0, 20, 512, 21, 1500), model.coincidence(513, 20, 1023, 21, 1500))
     case.cycle(model.coincidence(100, 5, 300, 6, 1000), model.coincidence(300, 5, 100, 6, 1000))
 
-    # TOF negation saturates at the most negative value
+    # Unmeasured TOF beside its neighbours
     case.cycle(model.coincidence(300, 7, 100, 7, -4096), model.coincidence(300, 7, 100, 7, -4095))
     case.cycle(model.coincidence(100, 7, 300, 7, -4096), model.coincidence(300, 7, 100, 7, 4095))
 
@@ -288,6 +303,79 @@ def directed():
     return case
 
 
+# ------------------------------------------------------------------ unmeasured TOF case
+
+def tof_absent():
+    geometry = Geometry()
+    table = geometry.table
+    rotations = geometry.rotations
+    case = Case()
+
+    # Settings and tables
+    case.cycle(model.tof_scale(model.RESET_SCALE), model.slab_window(0, 255, 127))
+    case.pairs(model.table_words())
+
+    # Probe pairs in the first view of each partition
+    probes = ((10, 30), (40, 50), (60, 80), (90, 110))
+    for view, (crystal_a, crystal_b) in enumerate(probes):
+        assert model.view_group(crystal_a, crystal_b) == view
+        assert (model.orientation(crystal_a, crystal_b), model.orientation(crystal_b, crystal_a)) == (0, 1)
+
+    # Points with t just below a bin edge, on one, beyond either tile edge,
+    # and with u beyond the tile. A TOF bit left set on an unmeasured
+    # coincidence moves the first two points into the next bin.
+    points = ((0, 1023), (0, -1), (3000, 1024), (-3000, -1024), (0, 8192), (0, -8193), (-8192, 0), (8192, 0))
+
+    for scale in (model.RESET_SCALE, 0x0180):
+        case.cycle(model.frame_start(), model.tof_scale(scale))
+
+        # Every view in both orientations, on either lane, beside ordinary events
+        for view in range(model.VIEWS):
+            forward = geometry.unmeasured(view, 0, (7 * view + 3) % model.U_BINS)
+            backward = geometry.unmeasured(view, 1, (11 * view + 5) % model.U_BINS)
+            ordinary = geometry.event(view, (5 * view + 9) % model.U_BINS, 5 + view % 7, scale=scale)
+            case.cycle(forward, ordinary)
+            case.cycle(ordinary, backward)
+            case.cycle(backward, forward)
+
+        # Back to back on one counter with TOF 0, and beside the neighbours of -4096
+        for partition in range(model.PARTITIONS):
+            for flip in (0, 1):
+                word = geometry.unmeasured(4 * flip + partition, flip, 12 + 2 * partition)
+                case.cycle(word, word)
+                case.cycle(with_tof(word, 0), word)
+                case.cycle(word, with_tof(word, -4095))
+                case.cycle(with_tof(word, 4095), word)
+                case.cycle(with_tof(word, -1), word)
+                case.idle(2)
+                case.cycle(None, word)
+                case.cycle(word, None)
+
+        # Chosen points on the identity views
+        case.pairs([model.view_entry(view, 0x4000, 0) for view in range(model.PARTITIONS)])
+        for point in points:
+            case.pairs([model.coordinate_entry(crystal, *point) for pair in probes for crystal in pair])
+            for crystal_a, crystal_b in probes:
+                case.cycle(model.coincidence(crystal_a, 9, crystal_b, 9, -4096),
+                           model.coincidence(crystal_b, 9, crystal_a, 9, -4096))
+            for crystal_a, crystal_b in probes:
+                case.cycle(model.coincidence(crystal_b, 9, crystal_a, 9, -4096),
+                           model.coincidence(crystal_a, 9, crystal_b, 9, 0))
+        case.pairs([model.coordinate_entry(crystal, *table[crystal]) for pair in probes for crystal in pair])
+        case.pairs([model.view_entry(view, *rotations[view]) for view in range(model.PARTITIONS)])
+
+        case.cycle(model.frame_end(), model.tof_scale(model.RESET_SCALE))
+
+    # A scale change beside unmeasured TOFs, in one frame
+    word = geometry.unmeasured(9, 1, 20)
+    case.cycle(model.frame_start(), word)
+    case.cycle(model.tof_scale(0x0040), word)
+    case.cycle(word, model.tof_scale(0x0800))
+    case.cycle(with_tof(word, -4095), word)
+    case.cycle(model.tof_scale(model.RESET_SCALE), model.frame_end())
+    return case
+
+
 # ------------------------------------------------------------------ files
 
 def lane_line(cycle):
@@ -311,7 +399,16 @@ def write_case(directory, name, case):
     return len(inputs), len(outputs)
 
 
-CASES = {"directed": directed}
+# The directed run of the bench sends the stimulus of the directed case
+# (tests/cases/directed.in.hex) and then the unmeasured TOF case in one
+# sequence, because the bench holds twelve runs at most.
+def directed_tof_absent():
+    case = directed()
+    case.cycles += tof_absent().cycles
+    return case
+
+
+CASES = {"directed_tof_absent": directed_tof_absent}
 
 
 def main():

@@ -137,9 +137,11 @@ def orientation(crystal_a, crystal_b):
 
 
 def oriented_tof(tof, flip):
+    if tof == -4096:
+        return 0
     if not flip:
         return tof
-    return min(-tof, 4095)
+    return -tof
 
 
 # ------------------------------------------------------------------ placement

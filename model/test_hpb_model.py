@@ -89,11 +89,27 @@ class OrientationTest(unittest.TestCase):
         self.assertEqual(counter(frame, 8, 16, 9), 1)
         self.assertEqual(counter(frame, 8, 15, 6), 1)
 
-    def test_negation_saturates(self):
-        self.assertEqual(model.oriented_tof(-4096, 1), 4095)
+    def test_unmeasured_tof(self):
+        self.assertEqual(model.oriented_tof(-4096, 0), 0)
+        self.assertEqual(model.oriented_tof(-4096, 1), 0)
         self.assertEqual(model.oriented_tof(-4095, 1), 4095)
         self.assertEqual(model.oriented_tof(4095, 1), -4095)
-        self.assertEqual(model.oriented_tof(-4096, 0), -4096)
+        self.assertEqual(model.oriented_tof(-4095, 0), -4095)
+        self.assertEqual(model.oriented_tof(0, 1), 0)
+
+    def test_unmeasured_tof_in_binner(self):
+        binner = loaded_binner()
+        binner.cycle(frame_start(), model.tof_scale(0x0180))
+        binner.cycle(coincidence(100, 1, 300, 1, -4096), coincidence(300, 1, 100, 1, -4096))
+        binner.cycle(coincidence(100, 1, 300, 1, 0), None)
+        binner.cycle(frame_end(), None)
+        frame = frames(binner.beats)[0]
+        view = model.view_group(100, 300)
+        u_bin, t_bin = model.place(*model.midpoint(model.position(binner.coordinates, 100),
+                                                   model.position(binner.coordinates, 300)),
+                                   0, binner.cos[view], binner.sin[view], 0x0180)
+        self.assertEqual(counter(frame, view, u_bin, t_bin), 3)
+        self.assertEqual(trailer(frame)["binned"], 3)
 
     def test_sum_bit_10(self):
         self.assertEqual(model.orientation(600, 700), 1)

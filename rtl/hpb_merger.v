@@ -52,7 +52,8 @@ module hpb_merger (
     reg [31:0] low_word;
     reg [15:0] frame_number;
     reg [7:0]  dropped_records;
-    reg [1:0]  records_open;
+    reg        record_open;
+    reg        trailer_open;
     reg [31:0] part_drops0;
     reg [31:0] part_drops1;
     reg [31:0] part_drops2;
@@ -95,14 +96,17 @@ module hpb_merger (
 
     assign dr_ready = word_wanted ? (4'd1 << part) : 4'd0;
 
-    wire start_header  = (state == STATE_HEADER) & word_valid & can_emit;
-    wire start_trailer = in_trailer & (trailer_beat == 3'd0) & can_emit;
+    // A record starts only once the last beat of the one before has entered
+    // the FIFO, so that a readout reset finds at most one record under way
+    // and drops no beat of a later one.
+    wire start_header  = (state == STATE_HEADER) & word_valid & can_emit & ~record_open;
+    wire start_trailer = in_trailer & (trailer_beat == 3'd0) & can_emit & ~record_open;
     wire record_start  = start_header | start_trailer;
 
     wire data_beat     = in_data & take & half;
     wire emit_data     = data_beat & ~dropping;
     wire status_step   = in_status & (dropping | can_emit);
-    wire trailer_step  = in_trailer & ((trailer_beat == 3'd0) ? can_emit : (dropping | can_emit));
+    wire trailer_step  = start_trailer | (in_trailer & (trailer_beat != 3'd0) & (dropping | can_emit));
     wire trailer_final = trailer_step & (trailer_beat == 3'd5);
 
     wire emit = start_header | emit_data | (status_step & ~dropping) | (trailer_step & ~dropping);
@@ -157,7 +161,7 @@ module hpb_merger (
 
     wire mid_record = in_data | in_status | (in_trailer & (trailer_beat != 3'd0));
 
-    wire [8:0] dropped_sum = {1'b0, dropped_records} + {7'd0, records_open};
+    wire [8:0] dropped_sum = {1'b0, dropped_records} + {8'd0, record_open};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -170,20 +174,28 @@ module hpb_merger (
             dropping        <= 1'b0;
             frame_number    <= 16'd0;
             dropped_records <= 8'd0;
-            records_open    <= 2'd0;
+            record_open     <= 1'b0;
+            trailer_open    <= 1'b0;
             trailer_done    <= 1'b0;
         end else begin
             trailer_done <= trailer_final;
 
-            // Readout reset: the record under way is dropped to its end
+            // Readout reset: the record under way is dropped to its end.
+            // The count is cleared only once the trailer carrying it has
+            // entered the FIFO whole, so a dropped trailer passes it on.
             if (flush) begin
                 dropped_records <= dropped_sum[8] ? 8'hff : dropped_sum[7:0];
-                records_open    <= 2'd0;
-            end else begin
-                if (start_trailer) begin
+                record_open     <= 1'b0;
+                trailer_open    <= 1'b0;
+            end else if (record_start) begin
+                record_open  <= 1'b1;
+                trailer_open <= start_trailer;
+            end else if (fifo_wrote_last) begin
+                if (trailer_open) begin
                     dropped_records <= 8'd0;
                 end
-                records_open <= records_open + {1'b0, record_start} - {1'b0, fifo_wrote_last};
+                record_open  <= 1'b0;
+                trailer_open <= 1'b0;
             end
             if (status_step || trailer_final) begin
                 dropping <= 1'b0;

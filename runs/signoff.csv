@@ -53,31 +53,3 @@ hpb_top_125,setup_slack_ns,0.481138
 hpb_top_125,synth_cells,22169
 hpb_top_125,timed_endpoints,19510
 hpb_top_125,wire_length_um,1.69936e+06
-hpb_top_eco,bench_events_per_cycle,1.9393
-hpb_top_eco,cell_area_um2,479315
-hpb_top_eco,core_area_um2,6.44474e+06
-hpb_top_eco,die_area_um2,6.44624e+06
-hpb_top_eco,excepted_endpoints,1858
-hpb_top_eco,exceptions,10
-hpb_top_eco,hold_slack_ns,0.051222
-hpb_top_eco,max_delays_ns,8.47
-hpb_top_eco,period_ns,8.47
-hpb_top_eco,power_mw,109.73
-hpb_top_eco,setup_slack_ns,0.917792
-hpb_top_eco,synth_cells,22289
-hpb_top_eco,timed_endpoints,19510
-hpb_top_eco,wire_length_um,1.7071e+06
-hpb_top_eco_125,bench_events_per_cycle,1.9393
-hpb_top_eco_125,cell_area_um2,479315
-hpb_top_eco_125,core_area_um2,6.44474e+06
-hpb_top_eco_125,die_area_um2,6.44624e+06
-hpb_top_eco_125,excepted_endpoints,1858
-hpb_top_eco_125,exceptions,10
-hpb_top_eco_125,hold_slack_ns,0.051222
-hpb_top_eco_125,max_delays_ns,8
-hpb_top_eco_125,period_ns,8
-hpb_top_eco_125,power_mw,116.092
-hpb_top_eco_125,setup_slack_ns,0.447792
-hpb_top_eco_125,synth_cells,22289
-hpb_top_eco_125,timed_endpoints,19510
-hpb_top_eco_125,wire_length_um,1.7071e+06

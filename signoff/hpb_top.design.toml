@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # hpb_top.design.toml
-# Design and layout of the release 1.3 top
+# Design and layout of the top
 # ------------------------------------------------------------------
 
 design = "design.json"

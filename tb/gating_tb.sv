@@ -323,8 +323,10 @@ module gating_tb;
         crystal_sum = {1'b0, crystal_a} + {1'b0, crystal_b};
         view = crystal_sum[9:6];
         tof = {{51{word[27]}}, word[27:15]};
-        if ((crystal_a > crystal_b) ^ crystal_sum[10])
-            tof = (tof == -4096) ? 4095 : -tof;
+        if (tof == -4096)
+            tof = 0;
+        else if ((crystal_a > crystal_b) ^ crystal_sum[10])
+            tof = -tof;
         u = (x * extend16(view_cos[view]) + y * extend16(view_sin[view])) >>> 14;
         t = ((y * extend16(view_cos[view]) - x * extend16(view_sin[view])) >>> 14)
             + ((tof * longint'(tof_scale)) >>> 8);
