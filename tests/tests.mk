@@ -166,3 +166,54 @@ survivors:
 # and every copy listed as not killable must pass, as its reason says.
 test-survivors:
 	@$(TESTS_ROOT)/tests/survivors/survivors.sh mutants $(SURVIVORS_OUT)/mutants $(SURVIVORS_SEEDS)
+
+# ================================================================== readout reset
+
+READOUT_RESET_OUT          := $(TESTS_ROOT)/build/readout_reset
+READOUT_RESET_RUN          := $(TESTS_ROOT)/tests/readout_reset/readout_reset.sh
+READOUT_RESET_TESTS         = slice_17 slice_18 dropped_trailer saturation
+READOUT_RESET_PERIODS       = 8.47,8.00
+READOUT_RESET_TOP_NETLIST  ?= $(TESTS_ROOT)/build/hpb_top/6_final.v
+READOUT_RESET_PART_NETLIST ?= $(TESTS_ROOT)/build/hpb_part/6_final.v
+
+.PHONY: readout-reset readout-reset-netlist test-readout-reset
+
+readout-reset:
+	@$(READOUT_RESET_RUN) rtl $(READOUT_RESET_OUT)/rtl $(READOUT_RESET_PERIODS) $(READOUT_RESET_TESTS)
+
+readout-reset-netlist:
+	@$(READOUT_RESET_RUN) netlist $(READOUT_RESET_OUT)/netlist $(READOUT_RESET_TOP_NETLIST) $(READOUT_RESET_PART_NETLIST) \
+	    $(READOUT_RESET_PERIODS) $(READOUT_RESET_TESTS)
+
+# The merger as it was before the readout reset repair must fail every test,
+# each with the mismatch that the test is built to show.
+test-readout-reset:
+	@rm -rf $(READOUT_RESET_OUT)/unmended && mkdir -p $(READOUT_RESET_OUT)/unmended
+	@cp -r $(TESTS_ROOT)/rtl $(READOUT_RESET_OUT)/unmended/rtl
+	@patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -d $(READOUT_RESET_OUT)/unmended -p1 \
+	    <$(TESTS_ROOT)/tests/readout_reset/unmended.patch || { echo "unmended.patch does not apply to rtl/hpb_merger.v"; exit 1; }
+	@if $(READOUT_RESET_RUN) rtl $(READOUT_RESET_OUT)/unmended/run --replace $(READOUT_RESET_OUT)/unmended/rtl/hpb_merger.v \
+	        $(READOUT_RESET_PERIODS) $(READOUT_RESET_TESTS) >$(READOUT_RESET_OUT)/unmended/run.log 2>&1; then \
+	    cat $(READOUT_RESET_OUT)/unmended/run.log; echo "the readout reset bench passed the unmended merger"; exit 1; fi
+	@grep -E '^(MISMATCH|readout-reset: )' $(READOUT_RESET_OUT)/unmended/run.log
+	@for period in $$(echo $(READOUT_RESET_PERIODS) | tr , " "); do \
+	    for test in $(READOUT_RESET_TESTS); do \
+	        log=$(READOUT_RESET_OUT)/unmended/run/$$test-$$period.log; \
+	        [ -s $$log ] && [ "$$(grep -v 'Verilog \$$finish' $$log | tail -1)" = "BENCH FAIL" ] || \
+	            { echo "$$test at $$period ns did not end in BENCH FAIL"; exit 1; }; \
+	    done; \
+	    for test in slice_17 slice_18; do \
+	        log=$(READOUT_RESET_OUT)/unmended/run/$$test-$$period.log; \
+	        grep -qE '^MISMATCH at [0-9]+ ps: stream resumed at the frame 0 tile of view 15, expected the frame 0 tile of view 11$$' $$log || \
+	            { echo "$$test at $$period ns: the tile of view 11 was not lost"; exit 1; }; \
+	        grep -qE '^MISMATCH at [0-9]+ ps: frame 0 trailer counts 2 dropped records, expected 1$$' $$log || \
+	            { echo "$$test at $$period ns: the trailer did not count 2"; exit 1; }; \
+	    done; \
+	    grep -qE '^MISMATCH at [0-9]+ ps: frame 2 trailer counts [0-9]+ dropped records, expected 4$$' \
+	        $(READOUT_RESET_OUT)/unmended/run/dropped_trailer-$$period.log || \
+	        { echo "dropped_trailer at $$period ns: the count of the dropped trailer was not lost"; exit 1; }; \
+	    grep -qE '^MISMATCH at [0-9]+ ps: frame 16 trailer counts [0-9]+ dropped records, expected 255$$' \
+	        $(READOUT_RESET_OUT)/unmended/run/saturation-$$period.log || \
+	        { echo "saturation at $$period ns: the trailer after 256 drops did not miscount"; exit 1; }; \
+	done
+	@echo "the readout reset bench failed the unmended merger in every test, as expected"
