@@ -73,7 +73,7 @@ early-part-125: place-part
 early-top-125: place-top bench-copy
 	signoff run signoff/hpb_top_125.toml -j $(SIGNOFF_CORES) --early build/hpb_top/3_3_place.odb --out build/signoff/hpb_top_125.early
 
-ci: model-test bench-top bench-part test-count-unapproved ci-flow check-floorplan-part test-check-floorplan early-part \
+ci: model-test bench-top bench-part test-count-unapproved test-clock-cells ci-flow check-floorplan-part test-check-floorplan early-part \
     early-part-125 check-floorplan-top test-check-floorplan-top early-top early-top-125 \
     xprop test-xprop reset-phase test-reset-phase gating test-gating scan-shift-part scan-shift-top test-scan-shift \
     bank-clear test-bank-clear test-drive-report test-sram-inputs survivors test-survivors cases-check \
@@ -111,7 +111,7 @@ pictures:
 SIGNOFF_PREFIX = gds-part signoff-part signoff-part-125 views-final gds-top views-top
 SIGNOFF_STEPS = signoff-top signoff-top-125 \
     flat-timing flat-timing-125 insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock clock-spread clock-slew \
-    antenna-margin ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final bank-clear bank-clear-netlist xprop gating count-final \
+    antenna-margin ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final bank-clear bank-clear-netlist xprop gating count-final clock-cells \
     drive-report sram-inputs readout-reset-netlist \
     power-breakdown load-shares excerpts
 HANDOFF_STEPS = handoff compare-views

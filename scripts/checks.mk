@@ -21,13 +21,13 @@ BANK_SRAM   = RM_IHPSG13_2P_512x32_c2_bm_bist
 .PHONY: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock
 .PHONY: own-checks test-own-checks test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing
 .PHONY: test-bank-clock excerpts test-excerpts antenna-margin test-antenna-margin clock-spread test-clock-spread
-.PHONY: clock-slew test-clock-slew flat-timing-125 drive-report test-drive-report sram-inputs test-sram-inputs bank-paths
+.PHONY: clock-slew test-clock-slew clock-cells test-clock-cells flat-timing-125 drive-report test-drive-report sram-inputs test-sram-inputs bank-paths
 
 own-checks: flat-timing insertion-delay hold-share-part hold-share-top ir-sum tm2-spacing-top tm2-spacing-part bank-clock \
-    clock-spread clock-slew antenna-margin
+    clock-spread clock-slew clock-cells antenna-margin
 
 test-own-checks: test-flat-timing test-insertion-delay test-hold-share test-ir-sum test-tm2-spacing test-bank-clock \
-    test-clock-spread test-clock-slew test-excerpts test-antenna-margin test-compare-views test-drive-report test-sram-inputs
+    test-clock-spread test-clock-slew test-clock-cells test-excerpts test-antenna-margin test-compare-views test-drive-report test-sram-inputs
 
 # ================================================================== inputs
 
@@ -211,6 +211,32 @@ clock-slew:
 	    $(CLOCK_SLEW_RESULT) $(CHECK_DIR)/clock_slew_part_$(corner).log || status=1; \
 	    $(call clock_slew_top,$(corner),$(CHECK_DIR)/clock_slew_top_$(corner).log) || status=1; \
 	    $(CLOCK_SLEW_RESULT) $(CHECK_DIR)/clock_slew_top_$(corner).log || status=1;) \
+	exit $$status
+
+# ================================================================== clock-tree cells
+
+# Every cell met on the way from a clock port through tree cells and clock
+# gates to the register, SRAM and partition clock pins must be a listed tree
+# cell or the clock gate. At the top, the partitions' clock pins end the walk.
+CLOCK_CELLS_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $(CHECK_SRAMS)/lib/$(TABLE_SRAM)_slow_1p08V_125C.lib \
+                      $(CHECK_SRAMS)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib
+CLOCK_PORTS_hpb_part = clk_core
+CLOCK_PORTS_hpb_top  = clk_core clk_rd
+CLOCK_CELLS = $(PYTHON) $(HPB_ROOT)/scripts/clock_cells.py --tree-cells $(CELLS_DIR)/clock_tree_cells.txt \
+    $(addprefix --liberty ,$(CLOCK_CELLS_LIBERTY))
+CLOCK_CELLS_hpb_part = $(CLOCK_CELLS) --level hpb_part $(addprefix --clock ,$(CLOCK_PORTS_hpb_part))
+CLOCK_CELLS_hpb_top  = $(CLOCK_CELLS) --level hpb_top $(addprefix --clock ,$(CLOCK_PORTS_hpb_top)) \
+    --block hpb_part=clk_core
+
+CLOCK_CELLS_PART_NETLIST ?= $(PART_DIR)/6_final.v
+CLOCK_CELLS_TOP_NETLIST  ?= $(TOP_DIR)/6_final.v
+
+clock-cells:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(CLOCK_CELLS_hpb_part) --out $(CHECK_DIR)/clock_cells_part.txt $(CLOCK_CELLS_PART_NETLIST) || status=1; \
+	$(CLOCK_CELLS_hpb_top) --out $(CHECK_DIR)/clock_cells_top.txt $(CLOCK_CELLS_TOP_NETLIST) || status=1; \
 	exit $$status
 
 # ================================================================== hold buffers
@@ -540,6 +566,38 @@ test-clock-slew:
 	@grep -qE '^clock_slew hpb_part typ_1p20V_25C: FAIL, [0-9]+ over the SDC limit; ' \
 	    $(CHECK_DIR)/tests/clock_slew_sdc_limit.log
 	@echo "clock_slew failed on the weak and the disabled leaf buffer and on the clock path limit, as expected"
+
+# A drive-1 buffer on the clk_core trunk and a delay cell on the clk_rd
+# branch must fail by name, the same level without them must pass, and a
+# missing clock port and a master without Liberty must stop the check.
+CLOCK_CELLS_CASE = $(CLOCK_CELLS) --level clock_case --clock clk_core --clock clk_rd
+CLOCK_CELLS_TEST = $(CLOCK_CELLS_CASE) --block hpb_part=clk_core
+
+test-clock-cells: cells
+	@mkdir -p $(CHECK_DIR)/tests
+	@if $(CLOCK_CELLS_TEST) $(CHECK_CASES)/clock_cells_bad.v >$(CHECK_DIR)/tests/clock_cells_bad.log 2>&1; then \
+	    cat $(CHECK_DIR)/tests/clock_cells_bad.log; echo "clock_cells passed a drive-1 buffer and a delay cell"; exit 1; fi
+	@grep -E '^(breach|unclassified|clock_cells)' $(CHECK_DIR)/tests/clock_cells_bad.log
+	@grep -qE '^breach clk_core u_leaf sg13g2_buf_1 A net trunk_clock: buffer outside the clock-tree list$$' \
+	    $(CHECK_DIR)/tests/clock_cells_bad.log || { echo "the drive-1 buffer was not named"; exit 1; }
+	@grep -qE '^breach clk_rd u_read_delay sg13g2_dlygate4sd3_1 A net read_clock_late: delay cell outside the clock-tree list$$' \
+	    $(CHECK_DIR)/tests/clock_cells_bad.log || { echo "the delay cell was not named"; exit 1; }
+	@grep -qE '^clock_cells clock_case: FAIL, 2 breaches; ' $(CHECK_DIR)/tests/clock_cells_bad.log
+	@$(CLOCK_CELLS_TEST) $(CHECK_CASES)/clock_cells_good.v >$(CHECK_DIR)/tests/clock_cells_good.log 2>&1 || \
+	    { cat $(CHECK_DIR)/tests/clock_cells_good.log; echo "clock_cells failed the level without them"; exit 1; }
+	@tail -1 $(CHECK_DIR)/tests/clock_cells_good.log
+	@grep -qE '^clock_cells clock_case: PASS, clk_core 4 cells, 5 sinks; clk_rd 2 cells, 1 sink; 0 breaches$$' \
+	    $(CHECK_DIR)/tests/clock_cells_good.log
+	@if $(CLOCK_CELLS_TEST) --clock clk_test $(CHECK_CASES)/clock_cells_good.v >$(CHECK_DIR)/tests/clock_cells_port.log 2>&1; then \
+	    cat $(CHECK_DIR)/tests/clock_cells_port.log; echo "clock_cells passed without the clock port clk_test"; exit 1; fi
+	@cat $(CHECK_DIR)/tests/clock_cells_port.log
+	@grep -qE '^clock_cells clock_case: cannot run, no port clk_test$$' $(CHECK_DIR)/tests/clock_cells_port.log
+	@if $(CLOCK_CELLS_CASE) $(CHECK_CASES)/clock_cells_good.v >$(CHECK_DIR)/tests/clock_cells_block.log 2>&1; then \
+	    cat $(CHECK_DIR)/tests/clock_cells_block.log; echo "clock_cells passed a master without Liberty"; exit 1; fi
+	@grep -E '^(unclassified|clock_cells)' $(CHECK_DIR)/tests/clock_cells_block.log
+	@grep -qE '^unclassified clk_core u_part0 hpb_part clk_core net trunk_clock: no Liberty cell for the master$$' \
+	    $(CHECK_DIR)/tests/clock_cells_block.log
+	@echo "clock_cells failed on the drive-1 buffer, the delay cell, the missing port and the unknown master, and passed the clean level, as expected"
 
 # A copy of the partition's database with a 170 um wire on a probe buffer,
 # the top's ratios read against a LEF whose q_valid has lost its gate area,

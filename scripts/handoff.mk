@@ -64,7 +64,8 @@ handoff_spef = $(handoff_signoff_$(1))/parasitics/$(HANDOFF_CORNER_$(2)).spef
 handoff_flat_liberty = $(call handoff_stdcell,$(1)) $(CHECK_SRAMS)/lib/$(TABLE_SRAM)_$(HANDOFF_SRAM_$(1)).lib \
                        $(CHECK_SRAMS)/lib/$(BANK_SRAM)_$(HANDOFF_SRAM_$(1)).lib
 
-HANDOFF_INPUTS = $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use_cells.txt \
+HANDOFF_INPUTS = $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use_cells.txt $(CELLS_DIR)/clock_tree_cells.txt \
+    $(CLOCK_CELLS_LIBERTY) \
     $(foreach level,$(HANDOFF_LEVELS), \
         $(handoff_db_$(level)) $(handoff_gds_$(level)) $(handoff_views_$(level))/$(level).lef \
         $(handoff_signoff_$(level))/layout/final.v $(handoff_sdc_$(level)) \
@@ -201,7 +202,9 @@ handoff:
 	    --part-db $(handoff_db_hpb_part) --top-db $(handoff_db_hpb_top) \
 	    --part-physical $(HANDOFF_TMP)/hpb_part/physical_cells.txt --top-physical $(HANDOFF_TMP)/hpb_top/physical_cells.txt \
 	    --part-out $(HANDOFF_TMP)/hpb_part/hpb_part_cells.txt --top-out $(HANDOFF_TMP)/hpb_top/hpb_top_cells.txt \
-	    --all-out $(HANDOFF_TMP)/all_levels_cells.txt
+	    --all-out $(HANDOFF_TMP)/all_levels_cells.txt \
+	    --part-clocks $(CLOCK_PORTS_hpb_part) --top-clocks $(CLOCK_PORTS_hpb_top) \
+	    $(addprefix --clock-liberty ,$(CLOCK_CELLS_LIBERTY))
 	@echo "==== package"
 	$(call handoff_package,hpb_part)
 	$(call handoff_package,hpb_top)

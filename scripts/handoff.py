@@ -476,6 +476,13 @@ each leaf instance against that list. A master on the approved list is
 approved and one on the removed list is unapproved. A master that matches
 a macro pattern ({macros}) is counted apart, and any other
 master fails the count.
+
+The clock-tree cells are the approved buffers and inverters of drive 4
+and up. scripts/clock_cells.py walks each clock network from its port
+through tree cells and the clock gate sg13g2_slgcp_1 to the register,
+SRAM and partition clock pins, judging each cell by its Liberty, and
+fails on any other cell that it meets there. An antenna diode on a clock
+net is counted as a load.
 """
 
 
@@ -502,6 +509,26 @@ def master_counts(counter, netlist, top):
     return counts
 
 
+def clock_level(lists, netlist, top, clocks, liberty, blocks):
+    """The clock-tree cell check on one level: (passed, verdict line, output)."""
+    command = [sys.executable, os.path.join(HERE, "clock_cells.py"), "--level", top, "--tree-cells", lists["clock"]]
+    for clock in clocks:
+        command += ["--clock", clock]
+    for path in liberty:
+        command += ["--liberty", path]
+    for block in blocks:
+        command += ["--block", block]
+    result = subprocess.run(command + [netlist], capture_output=True, text=True)
+    output = (result.stdout + result.stderr).strip().replace(netlist, os.path.basename(netlist))
+    found = re.search(rf"^clock_cells {re.escape(top)}: (PASS|FAIL), .*$", result.stdout, re.M)
+    if found is None:
+        raise HandoffError(f"clock_cells printed no verdict for {top}:\n{output}")
+    passed = found.group(1) == "PASS"
+    if passed != (result.returncode == 0):
+        raise HandoffError(f"clock_cells exited {result.returncode} after '{found.group(0)}'")
+    return passed, found.group(0), output
+
+
 def derive_list(args):
     """The approved list derived again from the installed kit, which must equal the flow's."""
     derived = subprocess.run([sys.executable, os.path.join(HERE, "approved_cells.py"), "--out", args.derive],
@@ -509,8 +536,10 @@ def derive_list(args):
     if derived.returncode:
         raise HandoffError(f"approved_cells.py failed:\n{derived.stdout}{derived.stderr}")
     lists = {"approved": os.path.join(args.derive, "approved_cells.txt"),
-             "removed": os.path.join(args.derive, "dont_use_cells.txt")}
-    for kind, name in (("approved", "approved_cells.txt"), ("removed", "dont_use_cells.txt")):
+             "removed": os.path.join(args.derive, "dont_use_cells.txt"),
+             "clock": os.path.join(args.derive, "clock_tree_cells.txt")}
+    for kind, name in (("approved", "approved_cells.txt"), ("removed", "dont_use_cells.txt"),
+                       ("clock", "clock_tree_cells.txt")):
         used = os.path.join(args.flow_cells, name)
         if read_lines(used) != read_lines(lists[kind]):
             raise HandoffError(f"{used} differs from the list derived from the installed kit ({lists[kind]})")
@@ -559,13 +588,16 @@ def cells(args):
         return lines
 
     levels = {}
-    for key, level, netlist, database, physical in (
-            ("part", args.part, args.part_netlist, args.part_db, args.part_physical),
-            ("top", args.top, args.top_netlist, args.top_db, args.top_physical)):
+    clock_results = {}
+    for key, level, netlist, database, physical, clocks, blocks in (
+            ("part", args.part, args.part_netlist, args.part_db, args.part_physical, args.part_clocks, []),
+            ("top", args.top, args.top_netlist, args.top_db, args.top_physical, args.top_clocks,
+             [f"{args.part}={','.join(args.part_clocks)}"])):
         unapproved, output = count_level(script, lists, netlist, level, args.macro)
         physical_only = {line.split()[0] for line in read_lines(physical) if line.strip()}
         levels[key] = (level, (netlist, database), master_counts(counter, netlist, level),
                        physical_only, unapproved, output)
+        clock_results[key] = clock_level(lists, netlist, level, clocks, args.clock_liberty, blocks)
 
     def totals(counts, physical_only):
         standard = sum(count for master, count in counts.items() if status(master) != "macro")
@@ -585,11 +617,14 @@ def cells(args):
                   f"{'  physical-only (no output in the Liberty)':46s} {fill:8d}",
                   f"{'  logic':46s} {standard - fill:8d}",
                   f"{'macro instances':46s} {macros:8d}",
-                  f"{'outside the approved list':46s} {unapproved:8d}", "",
+                  f"{'outside the approved list':46s} {unapproved:8d}",
+                  f"{'clock-tree cells':46s} {clock_results[key][1].split(': ', 1)[1]}", "",
                   "count_unapproved:"] + [f"  {line}" for line in output.splitlines()] + [""]
+        lines += ["clock_cells:"] + [f"  {line}" if line else "" for line in clock_results[key][2].splitlines()] + [""]
         with open(out, "w") as handle:
             handle.write("\n".join(lines))
         print(f"{level}: {standard} standard cells ({standard - fill} logic), {unapproved} outside the approved list")
+        print(clock_results[key][1])
 
     part, part_source, part_counts, part_physical, part_unapproved, _ = levels["part"]
     top, top_source, top_counts, top_physical, top_unapproved, _ = levels["top"]
@@ -618,13 +653,17 @@ def cells(args):
                  f"{all_totals[0] - all_totals[1]:12d}")
     lines.append(f"{'macro instances':46s} {part_totals[2]:14d} {top_totals[2]:12d} {all_totals[2]:12d}")
     lines.append(f"{'outside the approved list':46s} {part_unapproved:14d} {top_unapproved:12d} {unapproved:12d}")
+    lines += ["", "Clock-tree cells on each level's clock networks:"]
+    lines += [f"  {clock_results[key][1]}" for key in ("part", "top")]
     lines.append("")
     with open(args.all_out, "w") as handle:
         handle.write("\n".join(lines))
     print(f"all levels: {all_totals[0]} standard cells ({all_totals[0] - all_totals[1]} logic), "
           f"{unapproved} outside the approved list")
-    if unapproved:
-        raise HandoffError(f"{unapproved} instances outside the approved list")
+    failed = [clock_results[key][1] for key in ("part", "top") if not clock_results[key][0]]
+    if unapproved or failed:
+        problems = [f"{unapproved} instances outside the approved list"] if unapproved else []
+        raise HandoffError("; ".join(problems + failed))
 
 
 # ------------------------------------------------------------------ package
@@ -750,6 +789,9 @@ def main():
     step.add_argument("--part-out", required=True)
     step.add_argument("--top-out", required=True)
     step.add_argument("--all-out", required=True)
+    step.add_argument("--part-clocks", nargs="+", required=True)
+    step.add_argument("--top-clocks", nargs="+", required=True)
+    step.add_argument("--clock-liberty", action="append", required=True)
     step.set_defaults(action=cells)
 
     step = steps.add_parser("package")
