@@ -55,19 +55,19 @@ cases-check:
 bench-top: bench-copy
 	signoff run signoff/hpb_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/hpb_top.bench
 
-bench-part:
+bench-part: bench-copy
 	signoff run signoff/hpb_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/hpb_part.bench
 
 # ---------------------------------------------------------------- ci
 test: ci
 
-early-part: place-part
+early-part: place-part bench-copy
 	signoff run signoff/hpb_part.toml -j $(SIGNOFF_CORES) --early build/hpb_part/3_3_place.odb --out build/signoff/hpb_part.early
 
 early-top: place-top bench-copy
 	signoff run signoff/hpb_top.toml -j $(SIGNOFF_CORES) --early build/hpb_top/3_3_place.odb --out build/signoff/hpb_top.early
 
-early-part-125: place-part
+early-part-125: place-part bench-copy
 	signoff run signoff/hpb_part_125.toml -j $(SIGNOFF_CORES) --early build/hpb_part/3_3_place.odb --out build/signoff/hpb_part_125.early
 
 early-top-125: place-top bench-copy
@@ -143,10 +143,10 @@ signoff:
 	echo "make signoff: every step passed"
 
 .PHONY: signoff-part signoff-top signoff-part-125 signoff-top-125 views-final scan-shift-final count-final
-signoff-part:
+signoff-part: bench-copy
 	signoff run signoff/hpb_part.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_part.full
 
-signoff-part-125:
+signoff-part-125: bench-copy
 	signoff run signoff/hpb_part_125.toml -j $(SIGNOFF_CORES) --release --out build/signoff/hpb_part_125.full
 
 signoff-top: bench-copy

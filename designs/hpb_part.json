@@ -43,7 +43,7 @@
       "rtl/hpb_merger.v",
       "rtl/hpb_readout_fifo.v",
       "rtl/hpb_top.v",
-      "tb/hpb_tb.sv"
+      "build/tb/hpb_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -52,7 +52,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=directed",
+      "+test=directed +cases=tests/cases/directed_tof_absent",
       "+test=hazard",
       "+test=config",
       "+test=config +seed=2",

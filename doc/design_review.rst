@@ -432,3 +432,35 @@ unit tests and directed case by ``make test``.
        neighbours, and fill left out (specification, section 15.3).
      - The ``frozen`` figures at both ECO configurations against their
        goals, in run Y3 and in the release run SO9.
+   * - DR-28
+     - high
+     - The merger starts the next record as soon as its output register is
+       free, while the last beats of the record before are still in that
+       register or in the beat slice. A readout reset then finds two
+       records open, drops and counts both, and loses a whole tile: with
+       ``ro_ready`` low, when the record under way ends 17 or 18 beats
+       after the first beat not taken, and during free streaming near the
+       end of a tile. The count was also cleared when a trailer started,
+       so a trailer dropped at a readout reset lost the count it carried.
+     - A record starts only once the record before it has entered the
+       FIFO whole, and the count is cleared only when the trailer that
+       carries it has (specification, section 2.6).
+     - ``readout_reset_tb`` runs ``slice_17``, ``slice_18``,
+       ``dropped_trailer`` and ``saturation`` on the RTL, as an extra bench
+       of the top configurations and on the final netlists (``make
+       readout-reset-netlist``); ``make test-readout-reset`` shows each
+       failing on the merger before the fix.
+   * - DR-29
+     - medium
+     - Nothing checks the cell rule of the clock trees. The approved-cell
+       counts hold only the approved list, which also has drive-1 and
+       drive-2 buffers and inverters, and the tree census keeps only tree
+       instances already of the tree sizes, so a drive-1 buffer or a delay
+       cell put on a clock net by a repair stage would pass every check.
+     - An own check walks each clock network of the final netlists and of
+       the hand-off netlists from ``clk_core`` and ``clk_rd`` to its sinks
+       and fails on any cell other than the tree buffers and inverters and
+       ``sg13g2_slgcp_1``.
+     - ``make clock-cells`` (a ``make signoff`` step), the clock-tree line
+       of the hand-off's approved-cell reports, and ``make
+       test-clock-cells`` in CI.
