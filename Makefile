@@ -105,12 +105,14 @@ pictures:
 # Every level from a clean checkout to GDS, the sign-off command at each
 # level, then the project's own checks on the final netlists. Each step runs
 # even when an earlier one failed, and the target fails at the end if any
-# did. Once the partition is signed off and the top is routed, the checks
-# and the hand-off run side by side, the hand-off's output going to its own
-# log. It takes hours and runs outside CI.
-SIGNOFF_PREFIX = gds-part signoff-part signoff-part-125 views-final gds-top views-top
-SIGNOFF_STEPS = signoff-top signoff-top-125 \
-    flat-timing flat-timing-125 insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock clock-spread clock-slew \
+# did. The partition's sign-off runs beside the top's flow, the top's
+# sign-off at one grade beside the other, and the checks beside the
+# hand-off, which reads the top's sign-off, each second chain writing its
+# own log. It takes hours and runs outside CI.
+SIGNOFF_PREFIX = gds-part views-final
+SIGNOFF_PART  = signoff-part signoff-part-125
+SIGNOFF_TOP   = gds-top views-top
+SIGNOFF_STEPS = flat-timing flat-timing-125 insertion-delay hold-share-part hold-share-top check-floorplan-part bank-clock clock-spread clock-slew \
     antenna-margin ir-sum tm2-spacing-part tm2-spacing-top scan-shift-final bank-clear bank-clear-netlist xprop gating count-final clock-cells \
     drive-report sram-inputs readout-reset-netlist \
     power-breakdown load-shares excerpts
@@ -119,21 +121,28 @@ SIGNOFF_RUN  ?= make-signoff
 SIGNOFF_LOGS  = build/signoff_steps
 RUN_STEPS     = MAKE="$(MAKE)" scripts/run_steps.sh
 
+# run_beside LOG-NAME,SIDE-STEPS,MAIN-NAME,MAIN-STEPS
+define run_beside
+@echo "==== $(1) steps in $(SIGNOFF_LOGS)/$(1).log, started $$(date -u +%H:%M:%S)"
+@$(RUN_STEPS) $(SIGNOFF_LOGS)/$(1).result $(SIGNOFF_RUN) $(2) >$(SIGNOFF_LOGS)/$(1).log 2>&1 & \
+    side=$$!; \
+    $(RUN_STEPS) $(SIGNOFF_LOGS)/$(3).result $(SIGNOFF_RUN) $(4); \
+    wait $$side
+@echo "==== $(1) steps"
+@cat $(SIGNOFF_LOGS)/$(1).log
+endef
+
 # A step that fails is a listed miss, not a failure, where signoff/pending
 # holds a row "own:STEP" that gives its figure and reason, as it does for
 # sign-off's own open items.
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(RUN_STEPS) $(SIGNOFF_LOGS)/prefix.result $(SIGNOFF_RUN) $(SIGNOFF_PREFIX)
-	@echo "==== hand-off steps in $(SIGNOFF_LOGS)/handoff.log, started $$(date -u +%H:%M:%S)"
-	@$(RUN_STEPS) $(SIGNOFF_LOGS)/handoff.result $(SIGNOFF_RUN) $(HANDOFF_STEPS) >$(SIGNOFF_LOGS)/handoff.log 2>&1 & \
-	    handoff=$$!; \
-	    $(RUN_STEPS) $(SIGNOFF_LOGS)/checks.result $(SIGNOFF_RUN) $(SIGNOFF_STEPS); \
-	    wait $$handoff
-	@echo "==== hand-off steps"
-	@cat $(SIGNOFF_LOGS)/handoff.log
+	$(call run_beside,partition,$(SIGNOFF_PART),top,$(SIGNOFF_TOP))
+	$(call run_beside,top-125,signoff-top-125,top-118,signoff-top)
+	$(call run_beside,handoff,$(HANDOFF_STEPS),checks,$(SIGNOFF_STEPS))
 	@failed=""; listed=""; \
-	for part in prefix checks handoff; do \
+	for part in prefix partition top top-125 top-118 checks handoff; do \
 	    [ -f $(SIGNOFF_LOGS)/$$part.result ] || { echo "make signoff: no result from the $$part steps"; exit 1; }; \
 	    failed="$$failed$$(sed -n 's/^failed://p' $(SIGNOFF_LOGS)/$$part.result)"; \
 	    listed="$$listed$$(sed -n 's/^listed://p' $(SIGNOFF_LOGS)/$$part.result)"; \
