@@ -26,30 +26,30 @@ hpb_part_125,synth_cells,14413
 hpb_part_125,timed_endpoints,7814
 hpb_part_125,wire_length_um,982710
 hpb_top,bench_events_per_cycle,1.9393
-hpb_top,cell_area_um2,478864
+hpb_top,cell_area_um2,478711
 hpb_top,core_area_um2,6.44474e+06
 hpb_top,die_area_um2,6.44624e+06
-hpb_top,excepted_endpoints,1858
+hpb_top,excepted_endpoints,1864
 hpb_top,exceptions,10
-hpb_top,hold_slack_ns,0.049904
+hpb_top,hold_slack_ns,0.04947
 hpb_top,max_delays_ns,8.47
 hpb_top,period_ns,8.47
-hpb_top,power_mw,109.654
-hpb_top,setup_slack_ns,0.951139
-hpb_top,synth_cells,22169
-hpb_top,timed_endpoints,19510
-hpb_top,wire_length_um,1.69936e+06
+hpb_top,power_mw,109.578
+hpb_top,setup_slack_ns,0.86911
+hpb_top,synth_cells,23076
+hpb_top,timed_endpoints,19513
+hpb_top,wire_length_um,1.70308e+06
 hpb_top_125,bench_events_per_cycle,1.9393
-hpb_top_125,cell_area_um2,478864
+hpb_top_125,cell_area_um2,478711
 hpb_top_125,core_area_um2,6.44474e+06
 hpb_top_125,die_area_um2,6.44624e+06
-hpb_top_125,excepted_endpoints,1858
+hpb_top_125,excepted_endpoints,1864
 hpb_top_125,exceptions,10
-hpb_top_125,hold_slack_ns,0.049904
+hpb_top_125,hold_slack_ns,0.04947
 hpb_top_125,max_delays_ns,8
 hpb_top_125,period_ns,8
-hpb_top_125,power_mw,116.012
-hpb_top_125,setup_slack_ns,0.481138
-hpb_top_125,synth_cells,22169
-hpb_top_125,timed_endpoints,19510
-hpb_top_125,wire_length_um,1.69936e+06
+hpb_top_125,power_mw,115.928
+hpb_top_125,setup_slack_ns,0.39911
+hpb_top_125,synth_cells,23076
+hpb_top_125,timed_endpoints,19513
+hpb_top_125,wire_length_um,1.70308e+06
