@@ -118,3 +118,12 @@ C18,both,test (CI),6f59b57,,,,,,,"clean-checkout CI run, empty HOME, .ci/run cal
 C19,both,test (CI),f466dd9,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test: every step passed in 868 s (rc 0)"
 SO9,both,make signoff (release 1.4),d907109,0.240,,0.033,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 7 sign-off cores, release 1.3 checks and the ECO side by side, 180 min 0 s: every step passed; signoff run --release SIGNOFF PASS at hpb_part (30 checks), hpb_part_125 (30), hpb_top (31), hpb_top_125 (31), hpb_top_eco (32) and hpb_top_eco_125 (32), record agreeing; ECO top setup +0.918/+0.448 ns (8.47/8.00 ns), flat +0.710/+0.240 ns, hold +0.051 ns (flat +0.033); 45 cells added, 0 removed, 165 nets rerouted; block 109.73 mW at 118 MHz; every own check on the ECO top, make handoff-eco and make compare-views-eco pass; netlists, DEF and sign-off figures equal to the working build (S16 to S19, Y3)"
 C20,both,test (CI),7c3557e,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test on the release 1.4 record: every step passed in 900 s (rc 0)"
+R20,hpb_part,rebuild on a new machine,9287fc6,0.240,0.000,0.033,0,0,271206,"make gds-part from an empty build folder; the partition's inputs are those of release 1.3, and its sign-off figures equal S16 and S17 (S22, S23)"
+C21,both,test (CI),f7608e9,,,,,,,"clean-checkout CI run, empty HOME: failed at bench-part in 328 s: the partition's sign-off still ran the locked bench and the locked directed case, which expect -4096 negated"
+S22,hpb_part,sign-off (release),6745d16,0.4672,,0.0333,0,0,271206,"signoff run hpb_part --release on R20: SIGNOFF PASS, 30 checks, record agreeing with the release 1.3 rows; 15.37 mW, clock 3.65 mW"
+S23,hpb_part_125,sign-off (release),6745d16,0.2397,,0.0333,0,0,271206,"signoff run hpb_part_125 --release on R20: SIGNOFF PASS, 30 checks; 16.27 mW at 125 MHz"
+C22,both,test (CI),6745d16,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test with the corrected bench copy, the readout reset bench and its failure test, the clock-tree cell test and the cases check: every step passed in 1,060 s (rc 0)"
+T17,hpb_top,new run of the top from the release 1.5 RTL,26a973c,0.399,0.000,0.047,0,,476463,"synthesis to GDS on the views of R20 with the merger and TOF changes in the RTL: global route +0.258 ns after repair, routed extracted +0.417 ns, final +0.399 ns at 8.00 ns; 461 hold buffers (1.58%); clock-tree cells 0 breaches"
+S20,hpb_top,sign-off (record),26a973c,0.8691,,0.0495,0,0,478711,"signoff run hpb_top --record on T17: SIGNOFF PASS, 30 checks, levels on S22; block 109.58 mW, top clock 11.02 mW, 76,146 cells over all levels, 23,076 synthesised top cells (22,169 in release 1.3); mutants 93.3% overall and 70% control; coverage 99.41% lines, 96.13% branches with the extra benches"
+S21,hpb_top_125,sign-off (record),26a973c,0.3991,,0.0495,0,0,478711,"signoff run hpb_top_125 --record on T17: SIGNOFF PASS, 30 checks, levels on S23; block 115.93 mW and top clock 11.63 mW at 125 MHz"
+W15,both,own checks and hand-off,432f432 (records uncommitted),0.240,,0.033,,,,"the make signoff steps after the sign-off runs, one by one on the working build of R20, T17 and S20 to S23, checks beside the hand-off: every step passed; flat +0.710 / +0.033 ns at 8.47 ns and +0.240 / +0.033 ns at 8.00 ns; insertion 2.416 to 3.964 ns; clock-tree cells 0 breaches at both levels and in the hand-off; readout reset bench on the final netlists; IR 0.247%/0.250%; antenna worst 178.90/179.86; 272 top paths within 0.8 ns at 8.00 ns with drive-1 cells; hand-off 0 unapproved, compare-views at most 2 ps optimistic"

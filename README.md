@@ -5,118 +5,178 @@ It takes prompt coincidences on two 64-bit event lanes, bins each one into
 a 32 x 16 tile of one of 16 transaxial view groups, and reads every finished
 frame out to the frame DMA as 16 tiles and a trailer on a 64-bit stream in
 its own clock domain. It is built on IHP SG13G2 for 118 MHz, with a
-125 MHz grade on the same layout from release 1.3 and, from release 1.4,
-an ECO on the routed top for coincidences without a TOF measurement, as one top level, `hpb_top`, holding four copies of the hardened partition `hpb_part`,
-with 20 SRAM macros, from the yield-approved subset of the standard cells.
+125 MHz grade on the same layout, as one top level, `hpb_top`, holding
+four copies of the hardened partition `hpb_part`, with 20 SRAM macros,
+from the yield-approved subset of the standard cells.
 
 <img src="runs/hpb_top_clock.png" width="300" alt="Routed hpb_top: spine cell density and clock trees">
 
-The routed top (2,097.36 x 3,073.50 um) of release 1.3 with the cell density of its spine in grey, the `clk_core` tree in red and
-the `clk_rd` tree in blue (the trunk wide, leaf nets faint, buffers as
-dots), and the four partitions and four table SRAMs. It is drawn by `make
-picture-top` from the top of run T16 on the working build, whose final DEF
-run SO8 rebuilt byte for byte; the routed partition of run R19 is in
-`runs/hpb_part_routed.png`.
+The routed top (2,097.36 x 3,073.50 um) of release 1.5 with the cell
+density of its spine in grey, the `clk_core` tree in red and the `clk_rd`
+tree in blue (the trunk wide, leaf nets faint, buffers as dots), and the
+four partitions and four table SRAMs. It is drawn by `make picture-top`
+from the top of run T17 on the working build; the routed partition of run
+R19 is in `runs/hpb_part_routed.png`.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 changes the function by an ECO on the routed top of release
-1.3, as a late change reaches a block whose netlist is already with chip
-integration. A TOF difference of -4096, the most negative code of the
-field, now marks a coincidence whose TOF was not measured, and is placed
-as if it were 0 in both orientations (interface, section 4.1). Release 1.3
-kept it in orientation 0 and made it +4095 in orientation 1, about four t
-bins off either way. Nothing else changes: counts, ports, cycle counts and
-throughput are those of release 1.3.
+Release 1.5 implements the top again from its RTL (specification, section
+15), with the partition of release 1.3 unchanged. The top's RTL changes in
+two modules:
 
-The frozen design stays as it is, so `rtl/`, the flow scripts, the
-testbench, the cases and the four release 1.3 configurations are unchanged
-and `make` still rebuilds and signs off release 1.3. The change is a patch
-set in `eco/tof_absent/` (specification, section 15):
+- `hpb_merger` starts a record only once the last beat of the record
+  before it has entered the readout FIFO, and clears the count of dropped
+  records only when the trailer carrying it has entered the FIFO whole
+  (specification, section 2.6; review DR-28). In release 1.4 a readout
+  reset with the last one or two beats of a record still between the
+  merger and the FIFO dropped that record and the next one, counted 2,
+  and a trailer dropped at a readout reset lost the count it carried.
+  The rule is in the interface definition, section 6.
+- `hpb_event_decode` places a TOF difference of -4096 (not measured) as 0
+  in both orientations (interface definition, section 4.1). Release 1.4
+  made this change by an ECO on the routed release 1.3 top.
 
-- The RTL, model and testbench patches and the new directed case
-  `tof_absent`, which `make eco-copy` applies to a copy under
-  `build/eco/tof_absent/`. The case fails on the frozen RTL with the
-  locked testbench (`make test-tof-absent-frozen`) and passes on the
-  patched copy.
-- The ECO stage on the release top's routed database before fill (`make
-  gds-top-eco views-top-eco`): a -4096 detect on each lane's raw TOF field
-  and a zero force on each bit of the decode's TOF output, 40 cells that tap
-  existing nets, placed in free sites of the spine with every existing cell
-  locked, repaired for slew, capacitance and fanout on the new nets and
-  those that gained loads, then rerouted with the nets that cross the new
-  cells, with antenna repair at its 10% margin, fill and GDS.
-- The configurations `hpb_top_eco` (8.47 ns) and `hpb_top_eco_125`
-  (8.00 ns), which share every top setting but the design, files and
-  extra bench (`signoff/hpb_top_eco.design.toml`), with a `[frozen]` table
-  on the release 1.3 routed top and goals on the size of the change. The
-  resynthesised patched top (`make synth-top-eco`) is `files.synth` for the
-  equivalence check.
-- The own checks and the hand-off of the ECO top (`eco/tof_absent/checks.mk`),
-  with the top's hand-off built from the ECO's final database.
+The top-level testbench is locked and its reference still applies the
+release 1.3 TOF rule, so it runs from a copy corrected by
+`tb/hpb_tb.patch` (`make bench-copy`), and its directed run reads
+`tests/cases/directed_tof_absent` (the directed case's stimulus followed by
+the unmeasured TOF case). The readout reset bench `tb/readout_reset_tb.sv`
+adds the runs `slice_17`, `slice_18`, `dropped_trailer` and `saturation`.
+It is an extra bench of the top configurations, runs on the final
+netlists (`make readout-reset-netlist`) and, in CI, on the RTL and on the
+merger before the fix, where each run fails (`make test-readout-reset`). A new own check, `make
+clock-cells`, walks the `clk_core` and `clk_rd` networks of both final
+netlists and fails on any cell other than the tree buffers and inverters
+of drive 4 and up and the clock gate `sg13g2_slgcp_1`; `make handoff` runs
+it on both hand-off netlists and writes its verdict into the approved-cell
+reports (review DR-29).
 
-The frozen design alone is built and signed off by the release 1.3
-targets (`make gds-part`, `make gds-top`, `make signoff-part`, `make
-signoff-top` and their `-125` twins), which never read `eco/`; the ECO
-targets start from its routed top. Release 1.3 is commit 834c9be and
-builds from that commit.
+The release 1.4 ECO (`eco/tof_absent/`: patches, ECO stage scripts, make
+files and the configurations `hpb_top_eco` and `hpb_top_eco_125` under
+`eco/tof_absent/signoff/`) stays in the tree but outside `make` and CI; it
+runs at commit d907109, release 1.4.
 
-### Status of release 1.4
+### Status of release 1.5
 
-Release 1.4 is commit d907109 for its design, flow and sign-off
-configurations; later commits change only documents and run records.
-`make signoff` from a clean checkout of that commit, with `build/` an
-empty folder and an empty HOME, rebuilt release 1.3 and the ECO and gave
-SIGNOFF PASS with `signoff run --release` at `hpb_part` (30 checks),
-`hpb_part_125` (30), `hpb_top` (31), `hpb_top_125` (31), `hpb_top_eco`
-(32) and `hpb_top_eco_125` (32), and every own check, both hand-offs and
-both view comparisons passed (run SO9, `runs/so9_release.rst`, 180 min).
-Figures in this section come from run SO9. Its sign-off figures, final
-netlists and DEF files are those of the working build (runs S16 to S19
-and Y3, `runs/y3_tof_absent_eco.rst`).
+Release 1.5's design, flow and sign-off configurations are those of
+commit 432f432. Figures in this section come from the working build of
+that commit: the partition flow (run R20) and its sign-off with
+`--release` (S22, S23), the top flow (T17), the top's sign-off with
+`--record` (S20, S21) and the other `make signoff` steps run one by one
+(W15), recorded in `runs/z1_release15.rst`.
+The release run, `make signoff` from a clean checkout of commit 432f432
+(run SO10), had not ended at this commit.
 
 Closed:
 
-- `hpb_top_eco` and `hpb_top_eco_125`: SIGNOFF PASS with `--release`,
-  with `equiv` (the ECO netlist proved against the resynthesised patched
-  RTL), `rtl`, `frozen`, `drc`, `lvs`, the record and `levels` on the
-  partition's run of the same grade. The four release 1.3 configurations
-  pass on the frozen design in the same run.
-- Setup with the ECO: top +0.918 ns and flat +0.710 ns at 8.47 ns (target
-  at least +0.40 ns); top +0.448 ns and flat +0.240 ns at 8.00 ns. Hold
-  +0.051 ns at the top and +0.033 ns flat at both grades, at every corner
-  and mode. Data-net transition within 1.0 ns at every corner.
-- Power at 118 MHz with the ECO: block 109.73 mW, partition clock
-  3.65 mW, top clock 11.02 mW, within 128, 6.0 and 12.0 mW.
-- Size of the change (`frozen`): 45 cells added (goal 60), none removed,
-  resized or moved, 165 nets rerouted (goal 200), the goals derived in the
-  specification, section 15.3.
-- Own checks on the ECO top: flat timing at both grades, insertion 2.440
-  to 4.045 ns (limit 5.1 ns), hold cells 1.60%, IR sum 0.252% VDD and
-  0.258% VSS, TopMetal2 spacing, antenna margin (worst 179.42 of 200),
-  scan shift through all 12 chains on the final netlists, four-state reset
-  on the final netlists, entry gate checks on the patched copy, 0
-  unapproved cells, 1.9393 events per cycle on the patched bench.
-- The unmeasured TOF case fails on the frozen RTL with the locked
-  testbench, first on readout beat 27 of frame 0, and passes on the
-  patched RTL and, through sign-off's gate-level simulation, on the ECO
-  netlist. The locked testbench and cases are unchanged and pass at the
-  four release 1.3 configurations.
-- The top's hand-off is built from the ECO's final database (`make
-  handoff-eco`, 0 cells outside the approved list) and `make
-  compare-views-eco` passes.
+- `hpb_part` and `hpb_part_125`: SIGNOFF PASS with `--release` (30 checks
+  each), with the figures of release 1.3 (setup +0.467 / +0.240 ns, hold
+  +0.033 ns, 15.37 mW at 118 MHz, partition clock 3.65 mW).
+- `hpb_top` and `hpb_top_125`: SIGNOFF PASS (30 checks each, the record
+  written by these runs), with `equiv`, `gatesim` (the locked bench's 12
+  runs on the synthesised and final netlists), `drc`, `lvs` and `levels`
+  on the partition's run of the same grade. The readout reset bench is an
+  extra bench there, counted for coverage and mutants, and runs on the
+  final netlists by `make readout-reset-netlist`.
+- Setup at the top +0.869 ns at 8.47 ns (target at least +0.40 ns) and
+  +0.399 ns at 8.00 ns; hold +0.049 ns at every corner and mode. Flat
+  timing across both levels +0.710 / +0.033 ns at 8.47 ns and +0.240 /
+  +0.033 ns at 8.00 ns, set by the partition as in release 1.3. Data-net
+  transition within 1.0 ns at every corner and mode of all four
+  configurations.
+- Power at 118 MHz: block 109.58 mW, partition clock 3.65 mW, top clock
+  11.02 mW (goals 128, 6.0 and 12.0 mW); at 125 MHz block 115.93 mW, top
+  clock 11.63 mW.
+- The readout reset bench passes on the RTL at both grades and on the
+  final netlists, and each of its runs fails on the merger before the fix
+  (`make test-readout-reset`: resumed at the view 15 tile instead of view
+  11 and counted 2; counted 1 instead of 4; counted 1 instead of 255).
+- Clock-tree cells (`make clock-cells`): 0 breaches. The partition's
+  `clk_core` network holds 306 buf_4, 66 buf_8, 15 buf_16 and 15 clock
+  gates over 1,686 sinks; the top's 589 buf_4, 164 buf_8, 102 buf_16 and
+  17 clock gates over 4,167 sinks, and its `clk_rd` network 10 buf_8 and
+  17 buf_16 over 96 sinks.
+  The hand-off's approved-cell reports carry the same verdict for the
+  hand-off netlists of both levels (`make handoff`).
+- Every other target of release 1.3 at the new top: `clk_core`
+  insertion 2.416 to 3.964 ns (limit 5.1 ns), each bank clock ahead of its
+  capture registers, register clock spread 0.433 ns, register clock pin
+  slew 0.115 ns at typical, hold cells 1.66% and 1.58%, IR sum 0.247% VDD
+  and 0.250% VSS, TopMetal2 spacing, antenna margin (worst 178.90 and
+  179.86 of 200), scan shift through all 12 chains on the final netlists,
+  four-state reset (0 unknown samples), entry gate checks (0 errors), the
+  bank clear bench on the RTL and the final partition netlist, 0 cells
+  outside the approved list, 1.9393 events per cycle, the power
+  breakdown and load shares, the hand-off (`make handoff`: 0 cells
+  outside the approved list at every level) and the comparison of its
+  Liberty views with flat timing at two conditions (at most 2 ps
+  optimistic, against 5 ps).
 
 Still open:
 
-- On the final netlists `scan_out` has no reset and is unknown for the
-  first 1,501 samples of the four-state reset bench, whose own verdict
-  therefore reads `XPROP FAIL`. The ECO's check judges the control outputs
-  apart from it (0 unknown samples) and fails without a readout reset.
-- The ECO's load shares are computed with the monitor built from the
-  frozen RTL, whose registers are those of the ECO.
-- 183 top paths lie within 0.8 ns at 8.00 ns, each with a drive-1 cell
-  (162 in release 1.3), all within the 1.0 ns transition limit.
-- Every open item of release 1.3 below stands for release 1.4 too.
+- `signoff run --release` at `hpb_top` and `hpb_top_125`: the working
+  build signed the top off with `--record` (the two cannot be given
+  together), and the release bars at the top are applied by the release
+  run SO10, which had not ended at this commit.
+- Paths within a tenth of the period at 8.00 ns still hold drive-1 cells:
+  72 of the partition's 88 and all 272 of the top's (`make drive-report`;
+  162 in release 1.3), each within the 1.0 ns transition limit.
+- Every open item of release 1.3 below stands but the drive-1 count: pair
+  1's bank clock lead (`own:bank-lead-125`, the partition is unchanged),
+  the top mutant survivors killed only by the own survivor bench, the
+  ungated readout FIFO and slot store, the top's sign-off through the
+  partition's flow views, and the view comparison at 8.47 ns only.
+
+The targets are given in the table below with release 1.5's figures at
+both grades (working build of commit 432f432, runs S20 to S23 and W15).
+
+| Target | Specification or release target | Release 1.5, 118 MHz | Release 1.5, 125 MHz |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at each configuration | `hpb_part` (`--release`), `hpb_top` | `hpb_part_125` (`--release`), `hpb_top_125`, `period_ns` 8.00 |
+| Setup, partition / top, slow | met; at 118 MHz at least +0.40 ns | +0.467 / +0.869 ns | +0.240 / +0.399 ns |
+| Hold, partition / top, fast | met | +0.033 / +0.049 ns | +0.033 / +0.049 ns |
+| Flat timing across both levels, setup / hold | met | +0.710 / +0.033 ns | +0.240 / +0.033 ns |
+| Data-net transition, every corner | within the SDC's limit (1.0 ns) | within 1.0 ns | within 1.0 ns |
+| Readout reset (interface definition, section 6) | at most one record dropped, counted in the next trailer written, saturating at 255 | `readout_reset_tb` passes on RTL and final netlists | same netlists |
+| Clock-tree cells | buffers and inverters of drive 4 and up, and the clock gate | 0 breaches at both levels | same layout |
+| Bank SRAM clock lead over capture, slow | every corner; 0.72 ns as derived for 8.00 ns | 0.549, 0.698 ns (pair 1), 0.863, 0.875 ns (pair 0) | same layout |
+| Power, block, test=workload, typical | at most 128 mW at 118 MHz | 109.58 mW | 115.93 mW |
+| Clock network, partition | at most 6.0 mW at 118 MHz | 3.65 mW | 3.86 mW |
+| Clock network, top's own logic | at most 12.0 mW at 118 MHz | 11.02 mW | 11.63 mW |
+| clk_core insertion delay, flat | 5.1 ns at slow | 2.416 to 3.964 ns over 10,907 sinks | same layout |
+| Partition register clock spread, slow | under 0.5 ns | 0.433 ns | same layout |
+| Clock pin slew at a register | 150 ps at typical, Liberty limit at every corner | 0.115 ns | same layout |
+| Sustained throughput | 1.8 events per cycle | 1.9393 | (cycle count, no period) |
+| Line and branch coverage | 90% | partition 100%, 97.98%; top 99.41%, 96.13% | same benches |
+| Mutants caught | 85% overall, 70% control | partition 93.3%, 95%; top 93.3%, 70% | same draw |
+| Cells, buffers and ties aside | about 77,000 | 76,146 (top 21,014, partition 13,783) | same layout |
+| Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um | the same |
+| Instances outside the approved list | 0 | 0 at both levels | same layout |
+| Hold buffers | under 10% of cell area | 1.66% partition, 1.58% top | same layout |
+| Static IR drop, both levels summed | 3% per rail | VDD 0.247%, VSS 0.250% | see `runs/z1_release15.rst` |
+| DRC, LVS, antenna rules | clean | clean at both levels | same layout |
+| Antenna margin | 10% below every required ratio | worst 178.90, 179.86 of 200 | same layout |
+| Hand-off views against flat timing | at most 5 ps optimistic, two conditions | at most 2 ps optimistic (doubled condition), none at the hand-off condition | views compared at 8.47 ns |
+| TopMetal2 spacing | 5 um beside wide lines | clean at both levels | same layout |
+| Scan chains | 2 a partition, 3 + 1 top | 839 + 839; 1,387, 1,386, 1,386, 96; all shift | same layout |
+| Four-state reset simulation | no control output unknown | 0 unknown samples | (RTL) |
+| Entry clock gates | enabled exactly in the writing cycle | 48 entries, 0 errors | (RTL) |
+| Bank clear after reset, random SRAM contents | every word 0 | pass on RTL and final netlist | same netlist |
+
+## Release 1.4
+
+Release 1.4 is commit d907109. It took a TOF difference of -4096 as 0 in
+both orientations by an ECO on the routed release 1.3 top: 40 cells at
+the TOF registers' inputs, repaired, rerouted and signed off with a
+`[frozen]` table and goals on the size of the change (45 cells added,
+none removed, resized or moved, 165 nets rerouted). `make signoff` from a
+clean checkout of that commit gave SIGNOFF PASS with `--release` at all
+six configurations of the time, and every own check, both hand-offs and
+both view comparisons passed (run SO9, `runs/so9_release.rst`,
+`runs/y3_tof_absent_eco.rst`). Its ECO top had setup +0.918 ns at
+8.47 ns and +0.448 ns at 8.00 ns, hold +0.051 ns and 109.73 mW at
+118 MHz. Release 1.5 carries the same rule in its RTL, and the ECO's
+files stay in `eco/tof_absent/`, outside `make` and CI.
 
 ## Release 1.3
 
@@ -381,18 +441,19 @@ The test command, which CI runs, is
 
     make test
 
-It runs the reference model's unit tests, `signoff run --only
-lock,design,bench,mutants,coverage` at both levels (the directed entry
-gate bench among the top's benches), the flow of both levels through
+It runs the reference model's unit tests, the check that the committed
+cases are the generator's output, `signoff run --only
+lock,design,bench,mutants,coverage` at both levels (with the corrected
+copy of the locked testbench, and the directed entry gate and readout
+reset benches among the top's benches), the flow of both levels through
 placement with the floorplan and scan checks, the approved-cell count and
-its check on a bad netlist, `signoff run --early` at all four
-configurations, the four-state reset simulation, the reset-phase testbench
-of the readout FIFO, the entry gate checks, the scan shift simulation and
-the bank clear and survivor benches on the RTL with their runs on broken
-and mutated copies, each own check with its test on a bad input, and for
-release 1.4 the patched model's unit tests, `signoff run --only
-lock,design,bench` at `hpb_top_eco` on the patched copy and the
-unmeasured TOF case's failure on the frozen RTL.
+the clock-tree cell check each with its check on a bad netlist, `signoff
+run --early` at all four configurations, the four-state reset simulation,
+the reset-phase testbench of the readout FIFO, the entry gate checks, the
+scan shift simulation, the bank clear and survivor benches on the RTL with
+their runs on broken and mutated copies, the readout reset bench on the
+RTL and its failure on the merger before the fix, and each own check with
+its test on a bad input.
 `.ci/run` installs what it needs and calls `make test`. A clean checkout
 with an empty HOME ran it in 10 min 23 s for
 release 1.2 (run C12, commit 7239122), in 14 min 27 s with the checks
@@ -400,7 +461,8 @@ of release 1.3 (run C15, commit f6def4e), and in 12 min 45 s through
 `make test` on the release 1.3 records (run C16, commit 8620147; run C17
 on commit 2a73eec, with the open-item row, in 12 min 55 s), and in 14 min
 13 s, 14 min 28 s and 15 min 0 s with the release 1.4 items (runs C18,
-C19 and C20, commits 6f59b57, f466dd9 and 7c3557e).
+C19 and C20, commits 6f59b57, f466dd9 and 7c3557e), and in 17 min 40 s
+with the release 1.5 changes (run C22, commit 6745d16).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
@@ -412,29 +474,32 @@ views from its final database; then the top with its own stages, three
 repair rounds and its margin stage). Every detailed route is followed by
 antenna repair with a 10% ratio margin, and each margin stage puts a
 diode beside every gate pin still within 10% of a required ratio. It
-runs `signoff run --release` at all six configurations, then the own
+runs `signoff run --release` at all four configurations, the partition's
+beside the top's flow and the two top grades side by side, then the own
 checks (flat timing at both grades, insertion delay, hold share,
 floorplan, bank clocks, register clock spread, clock pin slew, antenna
 margin over every net, IR sum, TopMetal2 spacing, scan shift on the final
 netlists, the bank clear bench on the RTL and the final partition netlist,
-four-state reset simulation, entry gate checks, approved-cell count), the
-drive and SRAM path reports of the 125 MHz grade, the power breakdown and load shares (`build/own_checks/power/`), the
-hand-off (`make handoff`, into `build/handoff/`), the comparison of the
-Liberty views with flat timing at two conditions (`make compare-views`)
-and the excerpts (`make excerpts`, into `runs/excerpts/`). A step that
+four-state reset simulation, entry gate checks, approved-cell count,
+clock-tree cells, the readout reset bench on the final netlists), the
+drive and SRAM path reports of the 125 MHz grade, the power breakdown and
+load shares (`build/own_checks/power/`) and the excerpts (`make excerpts`,
+into `runs/excerpts/`), with the hand-off (`make handoff`, into
+`build/handoff/`) and the comparison of the Liberty views with flat
+timing at two conditions (`make compare-views`) beside them. A step that
 fails but has a row `own:STEP` in `signoff/pending` is reported as open,
 and the target then ends with `make signoff: open`. Each flow stage
 reruns only when its inputs' content changes. From a clean checkout it
 took 180 min for release 1.4 with 7 sign-off cores and the ECO beside the
 release 1.3 checks (run SO9), 168 min 24 s for release 1.3 with 12
-sign-off cores (run SO8) and
-159 min 49 s for release 1.2 (run SO7); it runs outside CI. The sign-off runs' main
-figures are kept in `runs/signoff.csv`, which `signoff run --record`
-writes and the `record` check compares.
+sign-off cores (run SO8) and 159 min 49 s for release 1.2 (run SO7); it
+runs outside CI. The sign-off runs' main figures are kept in
+`runs/signoff.csv`, which `signoff run --record` writes and the `record`
+check compares.
 
 Other targets: `make place-part`, `make place-top`, `make pictures`
 (`PART_DB`, `TOP_DB`, `PICTURE_LAYERS`), `make picture-top` (`TOP_DEF`),
-`make cases` (regenerates the directed case files from the model),
+`make cases` (regenerates the directed run's case from the model),
 `make margin-part`, `make margin-top`,
 `make own-checks`, `make test-own-checks` (each own check on a bad
 input), `make power-breakdown`, `make load-shares` (and
@@ -445,29 +510,24 @@ bank-clear`, `make bank-clear-netlist`, `make test-bank-clear`, `make
 sram-inputs`, `make drive-report`, `make bank-paths` (`BANK_STAGE`), `make
 flat-timing-125`.
 
-Release 1.4 targets: `make eco-copy` (the patched copy), `make
-eco-model-test`, `make eco-bench`, `make eco-mutants`, `make
-test-tof-absent-frozen`, `make eco-cases` (regenerates the committed case),
-`make synth-top-eco`, `make eco-top-tof`, `make final-top-eco`, `make
-gds-top-eco`, `make views-top-eco`, `make signoff-top-eco`, `make
-signoff-top-eco-125`, `make picture-top-eco`, and the ECO top's own checks
-and hand-off, each named after the release 1.3 target with `-eco` added
-(`eco/tof_absent/checks.mk`). `make signoff` runs the ECO steps beside
-the release 1.3 checks once the release top is routed, with their output
-in `build/signoff_steps/eco.log`.
+Release 1.5 targets: `make bench-copy` (the corrected testbench copy),
+`make cases-check`, `make readout-reset`, `make readout-reset-netlist`,
+`make test-readout-reset`, `make clock-cells`, `make test-clock-cells`.
+The release 1.4 ECO targets are in `eco/tof_absent/*.mk`, which `make`
+no longer includes; they run at commit d907109.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | The self-checking top-level testbench, the readout FIFO's reset-phase testbench, the directed entry gate bench and its gate checks, the partition's bank clear and survivor benches with their shared part (`tb/part_bench.svh`) and the survivor bench's gate checker |
+| `tb/` | The self-checking top-level testbench and the patch that corrects its TOF reference, the readout FIFO's reset-phase testbench, the readout reset bench, the directed entry gate bench and its gate checks, the partition's bank clear and survivor benches with their shared part (`tb/part_bench.svh`) and the survivor bench's gate checker |
 | `model/` | Reference model and its unit tests, case generator |
 | `tests/cases/` | Test inputs written by the project |
-| `tests/power/`, `tests/gating/`, `tests/bank_clear/`, `tests/survivors/` | Load-share monitor and its generator, entry gate runs and their broken copies, bank clear runs and the broken histogram, survivor runs and the mutated RTL copies (build steps shared in `tests/part_bench.sh`) |
+| `tests/power/`, `tests/gating/`, `tests/bank_clear/`, `tests/survivors/`, `tests/readout_reset/` | Load-share monitor and its generator, entry gate runs and their broken copies, bank clear runs and the broken histogram, survivor runs and the mutated RTL copies, readout reset runs and the merger before the fix (build steps shared in `tests/part_bench.sh`) |
 | `doc/` | Specification, interface definition, design review, integration notes |
 | `flow/` | ORFS configuration, constraints and the project's Tcl stages |
 | `scripts/` | Approved-cell list and count, own checks, power breakdown, SRAM path, drive and stage bank reports, hand-off, pictures |
-| `eco/tof_absent/` | Release 1.4 patch set: RTL, model and testbench patches, the unmeasured TOF case, the ECO stage and the make targets of the copy, the ECO and its checks |
-| `signoff/` | Sign-off configurations of both grades (`hpb_part`, `hpb_top` at 118 MHz, `hpb_part_125`, `hpb_top_125` at 125 MHz, each level's shared settings in `*.common.toml`, the release 1.3 top's design and files in `hpb_top.design.toml`), those of the ECO top (`hpb_top_eco`, `hpb_top_eco_125`, with `hpb_top_eco.design.toml`) and locked limits |
+| `eco/tof_absent/` | Release 1.4 ECO, outside `make` and CI (it runs at commit d907109): RTL, model and testbench patches, the unmeasured TOF case, the ECO stage, the make targets of the copy, the ECO and its checks, and its sign-off configurations |
+| `signoff/` | Sign-off configurations of both grades (`hpb_part`, `hpb_top` at 118 MHz, `hpb_part_125`, `hpb_top_125` at 125 MHz, each level's shared settings in `*.common.toml`, the top's design, files and extra benches in `hpb_top.design.toml`) and locked limits |
 | `runs/` | Run table, run records, report excerpts (`runs/excerpts/`: the worst setup and hold path of each level over every mode and corner, and of flat timing, from `make excerpts`), layout pictures, recorded sign-off figures |
