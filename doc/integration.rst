@@ -7,13 +7,20 @@
 Larvikite-HPB integration notes
 =================================
 
-``hpb_top`` is delivered as a hard macro. The figures below come from run
-SO8 (``make signoff`` from a clean checkout of the release 1.3 commit),
-and those of the release 1.4 ECO in section 10 from run SO9,
-whose sign-off runs of both levels at both grades pass with the release
-bars. Each table names the part of that run that measured it. Figures
-that depend on the grade are given at 118 MHz, the grade of every
-release, and section 9 gives both grades side by side.
+``hpb_top`` is delivered as a hard macro. In release 1.5 the top is
+implemented again from its RTL, and the partition is that of release 1.3
+(section 10). The figures below come from runs S20 to S23 and W15 on the
+working build of commit 432f432, that is, from the RTL, flow and
+configurations of that commit. The sign-off runs of ``hpb_part`` and
+``hpb_part_125`` (S22 and S23, with the release bars) and of ``hpb_top``
+and ``hpb_top_125`` (S20 and S21) all give SIGNOFF PASS, and run W15 ran
+the own checks, the hand-off and the view comparison on that build. The
+partition's timing, area, IR drop, clock and antenna figures equal those
+of release 1.3 (run SO8). Its power at the workload is 15.370 mW against
+15.372 mW, because the workload reaches it through the release 1.5 top.
+Each table names the part of those runs that measured it. Figures that
+depend on the grade are given at 118 MHz, the grade of every release,
+and section 9 gives both grades side by side.
 
 1. Block
 ========
@@ -64,17 +71,18 @@ connect to every strap, and must keep 5 um from any TopMetal2 line of the
 block that is wider than 5 um where they run side by side for more than
 50 um. Each level may use 1.5% of the supply in static drop, so the block
 uses at most 3% from its TopMetal2 pins to any cell. The measured drops are
-given in the table below (sign-off ``ir``, static, at typical activity).
+given in the table below (sign-off ``ir``, static, at typical activity,
+summed by ``make ir-sum``).
 
 =========  ================  ================  ==========
 Rail       Partition         Top               Sum
 =========  ================  ================  ==========
-``VDD``    0.186%            0.066%            0.252%
-``VSS``    0.194%            0.064%            0.258%
+``VDD``    0.186%            0.061%            0.247%
+``VSS``    0.194%            0.057%            0.250%
 =========  ================  ================  ==========
 
-At 125 MHz the sign-off runs of both levels give 0.197% and 0.070% on
-``VDD`` (0.267% summed) and 0.205% and 0.068% on ``VSS`` (0.273%).
+At 125 MHz the sign-off runs of both levels give 0.197% and 0.065% on
+``VDD`` (0.262% summed) and 0.205% and 0.060% on ``VSS`` (0.265%).
 
 2. Clocks
 =========
@@ -108,12 +116,12 @@ clock tree path of each clock pin, the mean arrival at the port registers
 ==============  ========  ========  ========  ===========================
 Clock           slow      typical   fast      Liberty, slow (max / min)
 ==============  ========  ========  ========  ===========================
-``clk_core``    3.657 ns  2.265 ns  1.507 ns  3.612 / 3.233 ns
-``clk_rd``      0.629 ns  0.392 ns  0.261 ns  0.536 / 0.481 ns
+``clk_core``    3.642 ns  2.255 ns  1.499 ns  3.547 / 3.167 ns
+``clk_rd``      0.672 ns  0.419 ns  0.276 ns  0.550 / 0.486 ns
 ==============  ========  ========  ========  ===========================
 
 ``clk_core`` reaches every flop and SRAM clock pin of the block between
-2.435 and 4.027 ns after the pin at the slow corner, within the 5.1 ns cap,
+2.416 and 3.964 ns after the pin at the slow corner, within the 5.1 ns cap,
 through both levels (own check ``make insertion-delay``, flat). The
 arrivals do not depend on the grade. They are about 0.3 ns earlier than
 in release 1.2 (3.965 ns mean at slow), whose trees were built for
@@ -125,13 +133,13 @@ trees were built almost wholly from the largest buffer.
 
 The chip must clock the neighbours' registers that exchange data with the
 block at the block's port-register arrival, that is, at the arrival of
-``clk_core`` at the block pin plus the figure of section 2.1 (3.657 ns at
+``clk_core`` at the block pin plus the figure of section 2.1 (3.642 ns at
 slow), and likewise for ``clk_rd``. A tree builder that reads the Liberty's
 clock tree path does this. Where the chip balances its neighbours' own sinks
 to the full 5.1 ns insertion figure, the block's ``clk_core`` pin must be
-driven about 1.44 ns at slow after the neighbours' clock pins. A chip tree
+driven about 1.46 ns at slow after the neighbours' clock pins. A chip tree
 that clocks the block pin together with the neighbours' pins leaves the
-block's registers about 1.4 ns early, and the port budgets do not then hold.
+block's registers about 1.5 ns early, and the port budgets do not then hold.
 
 3. Port timing
 ==============
@@ -173,19 +181,19 @@ internal clock paths start from an ideal edge. The raw views are
 therefore optimistic by the amounts in the table below, each the raw
 view's worst slack at a port less the block's, the largest over the
 ports of the group, in ps, under the hand-off SDC, from ``make
-compare-views`` on the release 1.3 hand-off (``view_comparison_raw.txt``,
-run SO8, written with the 118 MHz period). Functional and shift mode give
-the same figures for these groups. Before correction, the release 1.2
-views were optimistic by up to 320.1 ps (lane setup at slow) and the
-release 1.1 views by up to 236.6 ps (lane hold at slow).
+compare-views`` on the release 1.5 hand-off (``view_comparison_raw.txt``,
+run W15, written with the 118 MHz period). Functional and shift mode give
+the same figures for these groups, to within 0.1 ps. Before correction,
+the release 1.2 views were optimistic by up to 320.1 ps (lane setup at
+slow) and the release 1.1 views by up to 236.6 ps (lane hold at slow).
 
 =========  ==============================  =====  ======  =======  ======
 Level      Port group                      Check  Slow    Typical  Fast
 =========  ==============================  =====  ======  =======  ======
-hpb_top    lane (``ev0_*``, ``ev1_*``)     setup  228.8   156.4    112.4
-hpb_top    lane                            hold   299.4   164.9    96.7
-hpb_top    readout (``ro_*``)              setup  172.9   107.2    71.2
-hpb_top    readout                         hold   84.5    48.1     26.7
+hpb_top    lane (``ev0_*``, ``ev1_*``)     setup  211.3   142.6    103.6
+hpb_top    lane                            hold   299.6   169.2    100.3
+hpb_top    readout (``ro_*``)              setup  163.5   101.8    68.9
+hpb_top    readout                         hold   94.9    54.1     28.5
 hpb_part   queue (``q_*``)                 setup  89.6    69.6     58.8
 hpb_part   queue                           hold   216.0   113.7    63.1
 hpb_part   drain (``dr_*``)                setup  128.1   99.2     75.0
@@ -202,15 +210,16 @@ transitions of the standard-cell tables and the midpoints between them,
 15 points from 0.0186 to 2.5074 ns, and each is corrected by the amount
 measured there with ``set_input_transition``. A view stands for an input
 by its pin capacitance, so a driving cell's delay into a long port wire
-reads longer in the view than in the block (up to about 0.08 ns at the
-top's ``scan_in[7]`` at slow with ``sg13g2_buf_4``). Where the hand-off driving
-cell then needs a larger value than the table gives, the whole table is
-raised by the difference, so a view is optimistic neither with that
-driving cell nor at a set input transition. It is then pessimistic by
-that difference at the other, up to 80 ps at the top's ``scan_in[7]``
-(setup, slow) and 5 ps at the partition. The corrections, tables and raises are listed
-in ``LEVEL_liberty_corrections.txt``. The release 1.1 views predate the
-tables and carried scalar input values corrected at the hand-off SDC alone.
+reads longer in the view than in the block (up to about 0.11 ns at the
+top's ``scan_in[2]`` at slow with ``sg13g2_buf_4``). Where the hand-off
+driving cell then needs a larger value than the table gives, the whole
+table is raised by the difference, so a view is optimistic neither with
+that driving cell nor at a set input transition. It is then pessimistic
+by that difference at the other, up to 114 ps at the top's
+``scan_in[2]`` (setup, slow) and 5 ps at the partition. The corrections,
+tables and raises are listed in ``LEVEL_liberty_corrections.txt``. The
+release 1.1 views predate the tables and carried scalar input values
+corrected at the hand-off SDC alone.
 
 ``make compare-views`` times each view as one cell and compares it with
 the level timed flat, at slow, typical and fast in both modes and at two
@@ -220,28 +229,30 @@ port. The hand-off condition is the hand-off SDC as delivered (derates
 at which the corrections are measured. The doubled condition puts 20 fF
 on every output and gives every data input a ``set_input_transition`` of
 twice the transition that ``sg13g2_buf_4`` gives it in the flat block,
-for each edge (0.03 to 0.42 ns at slow on the release 1.3 views), while the clock inputs keep the
-driving cell. No correction is measured at the doubled condition. There
-the timer reads each output table between its load points, 1 and 93.6 fF,
-and each input table between two points of the sweep, in both cases by
-linear interpolation, as it reads the standard cells' own tables. The
-5 ps limit of the hand-off condition is therefore kept at the doubled
-one.
+for each edge (that transition is 0.03 to 0.55 ns at slow on the release
+1.5 views), while the clock inputs keep the driving cell. No correction
+is measured at the doubled condition. There the timer reads each output
+table between its first two load points (1 and 23.4 fF at the top, 1 and
+93.6 fF in the partition), and each input table between two points of
+the sweep, in both cases by linear interpolation, as it reads the
+standard cells' own tables. The 5 ps limit of the hand-off condition is
+therefore kept at the doubled one.
 
 The table below gives the largest optimism at any port, view less flat
 slack in ps, at the worst corner and mode. The release 1.1 views pass at
 the hand-off condition and fail at the doubled one, at their inputs'
 setup, because their scalar values ignore the slower transition. The
-release 1.2 views (run SO7) and the release 1.3 views (run SO8) pass at
-both. The reset inputs' hold is not timed, because the SDC cuts it.
+release 1.2 views (run SO7), the release 1.3 views (run SO8) and the
+release 1.5 views (run W15) pass at both. The reset inputs' hold is not
+timed, because the SDC cuts it.
 
 =========  =========  ===========================  ========================  ========================
-Level      Condition  Release 1.1 views            Release 1.2 views         Release 1.3 views
+Level      Condition  Release 1.1 views            Release 1.2 views         Release 1.5 views
 =========  =========  ===========================  ========================  ========================
 hpb_part   hand-off   0.0                          0.0                       0.0
 hpb_part   doubled    45.0 (``q_data[14]`` setup)  1.0 (drain output setup)  1.0 (drain output setup)
 hpb_top    hand-off   0.0                          0.0                       0.0
-hpb_top    doubled    202.0 (``scan_in[1]``        1.0 (scan input setup)    1.0 (scan input setup)
+hpb_top    doubled    202.0 (``scan_in[1]``        1.0 (scan input setup)    2.1 (scan input setup)
                       setup), 23.3 at the lanes
 =========  =========  ===========================  ========================  ========================
 
@@ -306,9 +317,9 @@ Chains 0 and 1 belong to ``u_part0``, 2 and 3 to ``u_part1``, 4 and 5 to
 ========
 
 At the sustained workload of the testbench (1.94 events per cycle) and
-the typical corner, the block takes 109.65 mW at 118 MHz (sign-off
+the typical corner, the block takes 109.58 mW at 118 MHz (sign-off
 ``power`` of ``hpb_top``, which counts each partition at its own run's
-figure) and 116.01 mW at 125 MHz (``hpb_top_125``, section 9). The groups
+figure) and 115.93 mW at 125 MHz (``hpb_top_125``, section 9). The groups
 at 118 MHz are given in the table below in mW, by ``make
 power-breakdown``. Leakage is under 0.01 mW at typical.
 
@@ -316,11 +327,11 @@ power-breakdown``. Leakage is under 0.01 mW at typical.
 Group                 Each partition  Top's own    Block (four partitions
                                                    and the top)
 ====================  ==============  ===========  =========================
-Clock network         3.646           11.010       25.59
-Sequential            7.633           20.508       51.04
-Combinational         3.708           6.792        21.62
-SRAMs                 0.386           9.854        11.40
-Total                 15.372          48.164       109.65
+Clock network         3.646           11.018       25.60
+Sequential            7.632           20.507       51.03
+Combinational         3.706           6.728        21.55
+SRAMs                 0.385           9.847        11.39
+Total                 15.370          48.100       109.58
 ====================  ==============  ===========  =========================
 
 In release 1.1 the block took 149.45 mW, of which 59.4 mW was clock
@@ -352,12 +363,12 @@ Check                                  Layout                      Run
 =====================================  ==========================  ==================================
 The flow's ``check_antennas``          every routed database       each routing stage, after repair
                                                                    with a 10% ratio margin
-Sign-off ``antenna`` (the same rule    final database, each level  sign-off, SO8
+Sign-off ``antenna`` (the same rule    final database, each level  sign-off, S20 to S23
 in the technology LEF)
 The kit's KLayout antenna deck         final GDS, each level, the  sign-off ``drc`` check, item
-(``antenna.drc`` of the installed      partition merged into the   ``own/antenna``, SO8
+(``antenna.drc`` of the installed      partition merged into the   ``own/antenna``, S20 to S23
 kit, as installed)                     top's
-Antenna margin, every net, 10% below   final database, each level  ``make antenna-margin``, SO8
+Antenna margin, every net, 10% below   final database, each level  ``make antenna-margin``, W15
 each required ratio                    (partition pins through
                                        the LEF at the top)
 =====================================  ==========================  ==================================
@@ -371,14 +382,14 @@ reads ``check_antennas -verbose`` over the whole block and puts an
 ``sg13g2_antennanp`` beside every gate pin within 10% of a required ratio,
 whose 2.02 um2 of diffusion puts the pin under the diffusion rule, and
 routes those nets again, in rounds until no such pin is left. On the
-release 1.3 layouts the partition stage placed 10 diodes and the top's 8,
-each in one round, and the margin check then finds no net above 90% of a
-required ratio: the worst are 178.90 against 200 in the partition and
-174.58 against 200 at the top (release 1.2: 12 and 6 diodes, 177.94 and
-178.12). Every net that touches a partition pin at the top is among those
-checked. Release 1.1 repaired four named partition nets by a metal-only
-stage on its database; that stage was retired with the new layouts of
-release 1.2.
+release 1.5 layouts the partition stage placed 10 diodes, as in release
+1.3, and the top's 12, each in one round, and the margin check then finds
+no net above 90% of a required ratio: the worst are 178.90 against 200 in
+the partition and 179.86 against 200 at the top (release 1.3: 8 diodes
+and 174.58 at the top; release 1.2: 12 and 6 diodes, 177.94 and 178.12).
+Every net that touches a partition pin at the top is among those checked.
+Release 1.1 repaired four named partition nets by a metal-only stage on
+its database; that stage was retired with the new layouts of release 1.2.
 
 8. Views
 ========
@@ -429,31 +440,32 @@ CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) or ``fast``
 9. Speed grades
 ===============
 
-Release 1.3 adds a 125 MHz grade of ``clk_core`` (8.00 ns) on one layout
-with the same outline, pins and macro placement, and keeps 118 MHz
-(specification, section 14). The figures below come from run SO8: its
-sign-off runs at ``hpb_part`` and ``hpb_top`` (8.47 ns) and
-``hpb_part_125`` and ``hpb_top_125`` (8.00 ns), and its flat timing at
-both periods.
+Release 1.3 added a 125 MHz grade of ``clk_core`` (8.00 ns) on one layout
+with the same outline, pins and macro placement, and kept 118 MHz
+(specification, section 14). The new top of release 1.5 is likewise one
+layout for both grades. The figures below come from the sign-off runs at
+``hpb_part`` and ``hpb_top`` (S22 and S20, 8.47 ns) and ``hpb_part_125``
+and ``hpb_top_125`` (S23 and S21, 8.00 ns), and from the flat timing of
+run W15 at both periods.
 
 =========================================  ====================  ====================
 Figure                                     118 MHz (8.47 ns)     125 MHz (8.00 ns)
 =========================================  ====================  ====================
 Worst setup, partition, slow               +0.467 ns             +0.240 ns
-Worst setup, top, slow                     +0.951 ns             +0.481 ns
+Worst setup, top, slow                     +0.869 ns             +0.399 ns
 Worst setup, flat, slow                    +0.710 ns             +0.240 ns
-Worst hold, partition / top / flat, fast   +0.033 / +0.050 /     +0.033 / +0.050 /
+Worst hold, partition / top / flat, fast   +0.033 / +0.049 /     +0.033 / +0.049 /
                                            +0.033 ns             +0.033 ns
-Block power, test=workload, typical        109.65 mW             116.01 mW
-Top clock network                          11.01 mW              11.63 mW
+Block power, test=workload, typical        109.58 mW             115.93 mW
+Top clock network                          11.02 mW              11.63 mW
 Partition, each (clock network)            15.37 mW (3.65 mW)    16.27 mW (3.86 mW)
 =========================================  ====================  ====================
 
 The clock arrivals do not depend on the grade. ``clk_core`` reaches every
-sink between 2.435 and 4.027 ns after the pin at slow (``make
+sink between 2.416 and 3.964 ns after the pin at slow (``make
 insertion-delay``), and its mean arrival over the block's registers is
-3.657, 2.265 and 1.507 ns at the slow, typical and fast corners
-(``clk_rd``: 0.629, 0.392 and 0.261 ns). Each bank's SRAM clock leads its
+3.642, 2.255 and 1.499 ns at the slow, typical and fast corners
+(``clk_rd``: 0.672, 0.419 and 0.276 ns). Each bank's SRAM clock leads its
 earliest read-data capture register by 0.549 to 0.875 ns at slow and
 0.271 ns or more at fast (``make bank-clock``), which the read path at
 8.00 ns needs (specification, section 14.3).
@@ -464,31 +476,39 @@ variable ``CORE_PERIOD``, which must be set to 8.47 or 8.00 before it is
 read, and derives the crossing and reset bounds and the scan port delays
 from it.
 
-10. Release 1.4
+10. Release 1.5
 ===============
 
-Release 1.4 takes a TOF difference of -4096 as 0 in both orientations
-(interface, section 4.1) by an ECO on the routed top (specification,
-section 15). The outline, pins, pin order, clock trees, scan chains and
-the place of every release 1.3 cell are unchanged, and the partition, its
-layout and views are those of release 1.3. The ECO adds 45 logic cells and
-3 antenna diodes in the spine and reroutes 165 nets. Every top view of the
-hand-off is rebuilt from the ECO's final database into
-``build/handoff_eco/hpb_top/``: GDS, LEF, the netlists, SPEF at each corner,
-the Liberty views and the approved-cell report. A chip that took release
-1.3 must take all of them together, since the release 1.3 netlist lacks
-the new cells of the release 1.4 GDS. The figures of sections 1 to 9 hold for
-release 1.4 but for those given in the table below, from run SO9.
+Release 1.5 implements the top again from its RTL (specification,
+section 15), by the flow and scripts of release 1.3 and on the same
+outline, pins, pin order, floorplan, power grid and clock plan. A TOF
+difference of -4096 is placed as 0 in both orientations (interface
+definition, section 4.1), which release 1.4 did by an ECO, and the
+readout after a reset follows the interface definition, section 6. The
+partition, its layout and its views are those of release 1.3.
+
+The top is a new layout, so every top view of the hand-off is new: the
+netlists, GDS, SPEF at each corner, LEF abstract and Liberty views, and
+the approved-cell report, in ``build/handoff/hpb_top/``. A chip that took
+release 1.3 or 1.4 must take all of the top's views together, since the
+netlists, parasitics and timing views of the earlier tops do not match
+the new GDS. The partition's views are unchanged. The figures of release
+1.4 that release 1.5 changes are given in the table below, release 1.4
+from run SO9.
 
 =========================================  ====================  ====================
-Figure                                     Release 1.3           Release 1.4
+Figure                                     Release 1.4 (SO9)     Release 1.5
 =========================================  ====================  ====================
-Worst setup, top, slow, 8.47 ns            +0.951 ns             +0.918 ns
-Worst setup, top, slow, 8.00 ns            +0.481 ns             +0.448 ns
-Worst hold, top, fast                      +0.050 ns             +0.051 ns
-Block power at 118 MHz                     109.65 mW             109.73 mW
-Top clock network at 118 MHz               11.01 mW              11.02 mW
+Worst setup, top, slow, 8.47 ns            +0.918 ns             +0.869 ns
+Worst setup, top, slow, 8.00 ns            +0.448 ns             +0.399 ns
+Worst hold, top, fast                      +0.051 ns             +0.049 ns
+Block power at 118 MHz                     109.73 mW             109.58 mW
+Block power at 125 MHz                     116.09 mW             115.93 mW
+``clk_core`` insertion, flat, slow         2.440 to 4.045 ns     2.416 to 3.964 ns
+Worst antenna ratio at the top, of 200     179.42                179.86
 =========================================  ====================  ====================
+
+The top's clock network takes 11.02 mW at 118 MHz in both releases.
 
 11. Not analysed
 ================

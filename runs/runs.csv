@@ -118,7 +118,7 @@ C18,both,test (CI),6f59b57,,,,,,,"clean-checkout CI run, empty HOME, .ci/run cal
 C19,both,test (CI),f466dd9,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test: every step passed in 868 s (rc 0)"
 SO9,both,make signoff (release 1.4),d907109,0.240,,0.033,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 7 sign-off cores, release 1.3 checks and the ECO side by side, 180 min 0 s: every step passed; signoff run --release SIGNOFF PASS at hpb_part (30 checks), hpb_part_125 (30), hpb_top (31), hpb_top_125 (31), hpb_top_eco (32) and hpb_top_eco_125 (32), record agreeing; ECO top setup +0.918/+0.448 ns (8.47/8.00 ns), flat +0.710/+0.240 ns, hold +0.051 ns (flat +0.033); 45 cells added, 0 removed, 165 nets rerouted; block 109.73 mW at 118 MHz; every own check on the ECO top, make handoff-eco and make compare-views-eco pass; netlists, DEF and sign-off figures equal to the working build (S16 to S19, Y3)"
 C20,both,test (CI),7c3557e,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test on the release 1.4 record: every step passed in 900 s (rc 0)"
-R20,hpb_part,rebuild on a new machine,9287fc6,0.240,0.000,0.033,0,0,271206,"make gds-part from an empty build folder; the partition's inputs are those of release 1.3, and its sign-off figures equal S16 and S17 (S22, S23)"
+R20,hpb_part,rebuild on a new machine,9287fc6,0.240,0.000,0.033,0,0,271206,"make gds-part from an empty build folder; the partition's inputs are those of release 1.3; its sign-off figures (S22, S23) equal S16 and S17 but power, 15.370 against 15.372 mW, whose workload runs through the top RTL"
 C21,both,test (CI),f7608e9,,,,,,,"clean-checkout CI run, empty HOME: failed at bench-part in 328 s: the partition's sign-off still ran the locked bench and the locked directed case, which expect -4096 negated"
 S22,hpb_part,sign-off (release),6745d16,0.4672,,0.0333,0,0,271206,"signoff run hpb_part --release on R20: SIGNOFF PASS, 30 checks, record agreeing with the release 1.3 rows; 15.37 mW, clock 3.65 mW"
 S23,hpb_part_125,sign-off (release),6745d16,0.2397,,0.0333,0,0,271206,"signoff run hpb_part_125 --release on R20: SIGNOFF PASS, 30 checks; 16.27 mW at 125 MHz"

@@ -57,7 +57,9 @@ Layout
 
 The partition was rebuilt on a new machine from an empty build folder
 (R20), and its sign-off at both grades with ``--release`` (S22, S23)
-agrees with the release 1.3 rows of ``runs/signoff.csv``. The top was
+passed the record check on the release 1.3 rows of ``runs/signoff.csv``.
+Every recorded figure is equal but power (15.370 mW against 15.372 mW at
+118 MHz), since the partition's workload run goes through the top's RTL. The top was
 built from synthesis on R20's views (T17). The flow's own summaries at
 8.00 ns::
 

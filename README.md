@@ -71,7 +71,8 @@ Closed:
 
 - `hpb_part` and `hpb_part_125`: SIGNOFF PASS with `--release` (30 checks
   each), with the figures of release 1.3 (setup +0.467 / +0.240 ns, hold
-  +0.033 ns, 15.37 mW at 118 MHz, partition clock 3.65 mW).
+  +0.033 ns, partition clock 3.65 mW) but power, 15.370 mW against
+  15.372 mW at 118 MHz, whose workload run goes through the top's RTL.
 - `hpb_top` and `hpb_top_125`: SIGNOFF PASS (30 checks each, the record
   written by these runs), with `equiv`, `gatesim` (the locked bench's 12
   runs on the synthesised and final netlists), `drc`, `lvs` and `levels`
@@ -153,7 +154,7 @@ both grades (working build of commit 432f432, runs S20 to S23 and W15).
 | Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um | the same |
 | Instances outside the approved list | 0 | 0 at both levels | same layout |
 | Hold buffers | under 10% of cell area | 1.66% partition, 1.58% top | same layout |
-| Static IR drop, both levels summed | 3% per rail | VDD 0.247%, VSS 0.250% | see `runs/z1_release15.rst` |
+| Static IR drop, both levels summed | 3% per rail | VDD 0.247%, VSS 0.250% | VDD 0.262%, VSS 0.265% (sum of the two sign-off runs) |
 | DRC, LVS, antenna rules | clean | clean at both levels | same layout |
 | Antenna margin | 10% below every required ratio | worst 178.90, 179.86 of 200 | same layout |
 | Hand-off views against flat timing | at most 5 ps optimistic, two conditions | at most 2 ps optimistic (doubled condition), none at the hand-off condition | views compared at 8.47 ns |
