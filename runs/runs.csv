@@ -127,3 +127,4 @@ T17,hpb_top,new run of the top from the release 1.5 RTL,26a973c,0.399,0.000,0.04
 S20,hpb_top,sign-off (record),26a973c,0.8691,,0.0495,0,0,478711,"signoff run hpb_top --record on T17: SIGNOFF PASS, 30 checks, levels on S22; block 109.58 mW, top clock 11.02 mW, 76,146 cells over all levels, 23,076 synthesised top cells (22,169 in release 1.3); mutants 93.3% overall and 70% control; coverage 99.41% lines, 96.13% branches with the extra benches"
 S21,hpb_top_125,sign-off (record),26a973c,0.3991,,0.0495,0,0,478711,"signoff run hpb_top_125 --record on T17: SIGNOFF PASS, 30 checks, levels on S23; block 115.93 mW and top clock 11.63 mW at 125 MHz"
 W15,both,own checks and hand-off,432f432 (records uncommitted),0.240,,0.033,,,,"the make signoff steps after the sign-off runs, one by one on the working build of R20, T17 and S20 to S23, checks beside the hand-off: every step passed; flat +0.710 / +0.033 ns at 8.47 ns and +0.240 / +0.033 ns at 8.00 ns; insertion 2.416 to 3.964 ns; clock-tree cells 0 breaches at both levels and in the hand-off; readout reset bench on the final netlists; IR 0.247%/0.250%; antenna worst 178.90/179.86; 272 top paths within 0.8 ns at 8.00 ns with drive-1 cells; hand-off 0 unapproved, compare-views at most 2 ps optimistic"
+C23,both,test (CI),709465f,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test, beside the release run SO10: every step passed in 1,283 s (rc 0)"

@@ -127,6 +127,12 @@ Still open:
   the top mutant survivors killed only by the own survivor bench, the
   ungated readout FIFO and slot store, the top's sign-off through the
   partition's flow views, and the view comparison at 8.47 ns only.
+- The duplicates tool lists about 150 lines of `tb/readout_reset_tb.sv`
+  (lane words, random numbers, the reference model's placement) as a
+  repeat of `tb/gating_tb.sv`, and the Liberty tokenizer of
+  `scripts/clock_cells.py` as a repeat of `scripts/approved_cells.py`.
+  They were not folded into shared files, since that would change the
+  entry gate bench and the approved-cell script of the release build.
 
 The targets are given in the table below with release 1.5's figures at
 both grades (working build of commit 432f432, runs S20 to S23 and W15).
@@ -463,7 +469,8 @@ of release 1.3 (run C15, commit f6def4e), and in 12 min 45 s through
 on commit 2a73eec, with the open-item row, in 12 min 55 s), and in 14 min
 13 s, 14 min 28 s and 15 min 0 s with the release 1.4 items (runs C18,
 C19 and C20, commits 6f59b57, f466dd9 and 7c3557e), and in 17 min 40 s
-with the release 1.5 changes (run C22, commit 6745d16).
+with the release 1.5 changes (run C22, commit 6745d16; run C23 on commit
+709465f in 21 min 23 s beside the release run).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (partition: synthesis, floorplan, scan, grid, placement with port
