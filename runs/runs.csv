@@ -128,3 +128,4 @@ S20,hpb_top,sign-off (record),26a973c,0.8691,,0.0495,0,0,478711,"signoff run hpb
 S21,hpb_top_125,sign-off (record),26a973c,0.3991,,0.0495,0,0,478711,"signoff run hpb_top_125 --record on T17: SIGNOFF PASS, 30 checks, levels on S23; block 115.93 mW and top clock 11.63 mW at 125 MHz"
 W15,both,own checks and hand-off,432f432 (records uncommitted),0.240,,0.033,,,,"the make signoff steps after the sign-off runs, one by one on the working build of R20, T17 and S20 to S23, checks beside the hand-off: every step passed; flat +0.710 / +0.033 ns at 8.47 ns and +0.240 / +0.033 ns at 8.00 ns; insertion 2.416 to 3.964 ns; clock-tree cells 0 breaches at both levels and in the hand-off; readout reset bench on the final netlists; IR 0.247%/0.250%; antenna worst 178.90/179.86; 272 top paths within 0.8 ns at 8.00 ns with drive-1 cells; hand-off 0 unapproved, compare-views at most 2 ps optimistic"
 C23,both,test (CI),709465f,,,,,,,"clean-checkout CI run, empty HOME, .ci/run calling make test, beside the release run SO10: every step passed in 1,283 s (rc 0)"
+SO10,both,make signoff (release 1.5),432f432,0.240,,0.033,0,0,,"make signoff from a clean clone, build/ empty, empty HOME, 7 sign-off cores, partition sign-off beside the top flow and checks beside the hand-off, 189 min 34 s: every step passed; signoff run --release SIGNOFF PASS at hpb_part (30 checks), hpb_part_125 (30), hpb_top (31) and hpb_top_125 (31), record agreeing; final netlists and DEF of both levels equal to the working build (R20, T17); clock-tree cells 0 breaches, readout reset bench on the final netlists, make handoff and make compare-views pass"

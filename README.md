@@ -64,8 +64,13 @@ that commit: the partition flow (run R20) and its sign-off with
 `--release` (S22, S23), the top flow (T17), the top's sign-off with
 `--record` (S20, S21) and the other `make signoff` steps run one by one
 (W15), recorded in `runs/z1_release15.rst`.
-The release run, `make signoff` from a clean checkout of commit 432f432
-(run SO10), had not ended at this commit.
+`make signoff` from a clean checkout of that commit, with `build/` an
+empty folder and an empty HOME, rebuilt both levels and gave SIGNOFF PASS
+with `signoff run --release` at `hpb_part` (30 checks), `hpb_part_125`
+(30), `hpb_top` (31) and `hpb_top_125` (31), and every own check, the
+hand-off and the view comparison passed (run SO10, `runs/so10_release.rst`,
+189 min 34 s). Its final netlists and DEF files of both levels are byte for byte
+those of the working build.
 
 Closed:
 
@@ -73,8 +78,9 @@ Closed:
   each), with the figures of release 1.3 (setup +0.467 / +0.240 ns, hold
   +0.033 ns, partition clock 3.65 mW) but power, 15.370 mW against
   15.372 mW at 118 MHz, whose workload run goes through the top's RTL.
-- `hpb_top` and `hpb_top_125`: SIGNOFF PASS (30 checks each, the record
-  written by these runs), with `equiv`, `gatesim` (the locked bench's 12
+- `hpb_top` and `hpb_top_125`: SIGNOFF PASS with `--release` in run SO10
+  (31 checks each, the record agreeing) and with `--record` on the working
+  build (30 checks, the record written by those runs), with `equiv`, `gatesim` (the locked bench's 12
   runs on the synthesised and final netlists), `drc`, `lvs` and `levels`
   on the partition's run of the same grade. The readout reset bench is an
   extra bench there, counted for coverage and mutants, and runs on the
@@ -115,10 +121,6 @@ Closed:
 
 Still open:
 
-- `signoff run --release` at `hpb_top` and `hpb_top_125`: the working
-  build signed the top off with `--record` (the two cannot be given
-  together), and the release bars at the top are applied by the release
-  run SO10, which had not ended at this commit.
 - Paths within a tenth of the period at 8.00 ns still hold drive-1 cells:
   72 of the partition's 88 and all 272 of the top's (`make drive-report`;
   162 in release 1.3), each within the 1.0 ns transition limit.
@@ -139,7 +141,7 @@ both grades (working build of commit 432f432, runs S20 to S23 and W15).
 
 | Target | Specification or release target | Release 1.5, 118 MHz | Release 1.5, 125 MHz |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at each configuration | `hpb_part` (`--release`), `hpb_top` | `hpb_part_125` (`--release`), `hpb_top_125`, `period_ns` 8.00 |
+| Sign-off with `--release` | SIGNOFF PASS at each configuration | `hpb_part`, `hpb_top` (run SO10) | `hpb_part_125`, `hpb_top_125`, `period_ns` 8.00 (run SO10) |
 | Setup, partition / top, slow | met; at 118 MHz at least +0.40 ns | +0.467 / +0.869 ns | +0.240 / +0.399 ns |
 | Hold, partition / top, fast | met | +0.033 / +0.049 ns | +0.033 / +0.049 ns |
 | Flat timing across both levels, setup / hold | met | +0.710 / +0.033 ns | +0.240 / +0.033 ns |
@@ -154,7 +156,7 @@ both grades (working build of commit 432f432, runs S20 to S23 and W15).
 | Partition register clock spread, slow | under 0.5 ns | 0.433 ns | same layout |
 | Clock pin slew at a register | 150 ps at typical, Liberty limit at every corner | 0.115 ns | same layout |
 | Sustained throughput | 1.8 events per cycle | 1.9393 | (cycle count, no period) |
-| Line and branch coverage | 90% | partition 100%, 97.98%; top 99.41%, 96.13% | same benches |
+| Line and branch coverage | 90% | partition 100%, 97.98%; top 99.41%, 96.13% (95.86% by the top bench alone, as the release counts it) | same benches |
 | Mutants caught | 85% overall, 70% control | partition 93.3%, 95%; top 93.3%, 70% | same draw |
 | Cells, buffers and ties aside | about 77,000 | 76,146 (top 21,014, partition 13,783) | same layout |
 | Outline | frozen | 823.68 x 1,512.00 um and 2,097.36 x 3,073.50 um | the same |
@@ -498,7 +500,8 @@ timing at two conditions (`make compare-views`) beside them. A step that
 fails but has a row `own:STEP` in `signoff/pending` is reported as open,
 and the target then ends with `make signoff: open`. Each flow stage
 reruns only when its inputs' content changes. From a clean checkout it
-took 180 min for release 1.4 with 7 sign-off cores and the ECO beside the
+took 189 min 34 s for release 1.5 with 7 sign-off cores (run SO10), 180 min
+for release 1.4 with 7 sign-off cores and the ECO beside the
 release 1.3 checks (run SO9), 168 min 24 s for release 1.3 with 12
 sign-off cores (run SO8) and 159 min 49 s for release 1.2 (run SO7); it
 runs outside CI. The sign-off runs' main figures are kept in
